@@ -1,0 +1,286 @@
+Barcoo-RSD specification
+========================
+
+Barcoo-RSD is a soft-decision Reed-Solomon decoder for the G.709 RS(255,239)
+code. It is a low-complexity Chase decoder with eight test vectors, built as
+one flat ASAP7 hard macro, ``barcoo_rsd``, with five SRAM macros, and it runs
+at 1.125 GHz (889 ps) at the SS corner. The chip places four instances between
+the line DSP's symbol demapper on the west and the deframer on the east. Each
+instance accepts one codeword every 64 cycles (35.9 Gb/s of code symbols) and
+returns it a constant 224 cycles after its first symbol.
+
+The decoding steps follow "Design Architecture and Implementation of a High
+Throughput Low Latency Reed-Solomon Decoder" (Vamshikrishna, Satyannarayana
+and Srinivasa), sections III to V. The RiBM key-equation engine follows
+Sarwate and Shanbhag, "High-speed architectures for Reed-Solomon decoders"
+(IEEE Trans. VLSI Systems, 2001). The ports, registers, resets and collision
+rules are in :doc:`interface`, and the review of this plan is in
+:doc:`design_review`.
+
+Decoding arithmetic
+-------------------
+
+Field and code
+~~~~~~~~~~~~~~
+
+Symbols are elements of GF(2^8) built with the polynomial
+x^8 + x^4 + x^3 + x^2 + 1 (0x11D), and alpha = 0x02. The generator
+polynomial has the roots alpha^0 to alpha^15, so the code corrects t = 8
+symbol errors.
+
+A codeword carries 255 symbols. Position p counts from the first symbol
+received (p = 0) to the last (p = 254), and the symbol at position p is the
+coefficient of x^(254-p). An error at position p therefore has the locator
+X = alpha^(254-p), and X^-1 = alpha^(p+1).
+
+Input symbols
+~~~~~~~~~~~~~
+
+Each symbol arrives with an 8-bit hard decision r_p, a 4-bit reliability
+rel_p (0 is the least reliable) and the 3-bit index w_p of its weakest bit.
+The second-best decision of a symbol is the hard decision with bit w_p
+inverted, so its flip pattern is e_p = 2^w_p. Because alpha = 0x02, the flip
+pattern is also alpha^w_p, which the tracker uses to build its syndrome deltas
+without a multiplier.
+
+Syndromes
+~~~~~~~~~
+
+The sixteen syndromes of the hard decisions are
+
+   S_j = sum over p of r_p * alpha^(j(254-p)),   j = 0 .. 15.
+
+The syndrome unit evaluates them by Horner's rule, four symbols a cycle. A
+full beat updates each accumulator as
+A_j <- A_j alpha^(4j) + r_0 alpha^(3j) + r_1 alpha^(2j) + r_2 alpha^j + r_3,
+with lane 0 the earliest symbol. The last beat holds three symbols and uses
+A_j <- A_j alpha^(3j) + r_0 alpha^(2j) + r_1 alpha^j + r_2.
+
+Least reliable symbols
+~~~~~~~~~~~~~~~~~~~~~~
+
+The tracker finds the three least reliable positions of the codeword. It
+orders positions by reliability and, where reliabilities are equal, by
+position, the lower position first. Entry 0 is the least reliable, entry 1 the
+next and entry 2 the third. The padding lane of the last beat takes no part.
+
+For each entry k with position q_k and pattern e_k, the tracker also forms
+the syndrome delta D_k,j = e_k * alpha^(j(254-q_k)) for j = 0 to 15. It
+builds the deltas alongside the syndromes: a symbol that enters the list starts
+its delta row as alpha^(w + j(3-l)) for lane l (alpha^(w + j(2-l)) on the last
+beat), and every later beat multiplies the row by the same constants as the
+syndrome accumulators.
+
+Test vectors
+~~~~~~~~~~~~
+
+Test vector v (0 to 7) flips entry k wherever bit k of v is set. Its set of
+flipped positions is F_v, and its syndromes are
+
+   S^v_j = S_j + sum over set bits k of v of D_k,j.
+
+The syndrome updater visits the vectors in the Gray order 0, 1, 3, 2, 6, 7,
+5, 4, so that each step adds exactly one delta. Step s of that order goes to
+engine s mod 2.
+
+Key equation (RiBM)
+~~~~~~~~~~~~~~~~~~~
+
+Each engine runs the reformulated inversionless Berlekamp-Massey algorithm
+with 3t + 1 = 25 processing elements, one iteration a cycle and sixteen
+iterations a test vector. With syndromes s_i = S^v_i:
+
+* Start with delta_i = theta_i = s_i for i = 0 to 15, delta_i = theta_i = 0
+  for i = 16 to 23, delta_24 = theta_24 = 1, k = 0 and gamma = 1.
+* In each of the iterations r = 0 to 15, every element i = 0 to 24 computes
+  delta_i <- gamma * delta_(i+1) + delta_0 * theta_i, with delta_25 = 0.
+  If delta_0 is not zero and k >= 0, then theta_i <- delta_(i+1),
+  gamma <- delta_0 and k <- -k - 1. Otherwise theta and gamma hold and
+  k <- k + 1. The right-hand sides use the values from before the iteration.
+* After sixteen iterations the locator is Lambda_n = delta_(8+n) for n = 0 to
+  8, the evaluator is Omega_n = delta_n for n = 0 to 7, and the register
+  length is L = (16 - k) / 2.
+
+Success
+~~~~~~~
+
+The roots of a candidate are the positions p for which
+Lambda(alpha^(p+1)) = 0, over p = 0 to 254. Its degree is the index of its
+highest non-zero locator coefficient (0 for a constant or zero locator). A
+candidate succeeds when its root count, its degree and its length L are
+equal, which implies L <= 8.
+
+The length term matters. An input of 255 symbols of 0xFF has S_0 = 0xFF and
+S_1 to S_15 = 0. RiBM then ends with a constant locator, degree 0 and no
+roots, but L = 1, so the candidate fails as it must.
+
+Metric and winner
+~~~~~~~~~~~~~~~~~
+
+The changed positions of candidate v are C_v = F_v united with its roots R_v,
+each position counted once. Its metric is the sum of rel_p over C_v. The
+winner is the successful candidate with the smallest metric, and where metrics
+are equal, the one with the lower vector index v. In hard-decision mode only
+v = 0 can win. If no candidate succeeds, the codeword fails.
+
+Error values (Forney)
+~~~~~~~~~~~~~~~~~~~~~
+
+With first root alpha^0, the error value at a root p of the winner is
+
+   Y_p = X^-16 * Omega(X^-1) / Lambda_odd(X^-1),   X^-1 = alpha^(p+1),
+
+where Lambda_odd(x) is the sum of the odd-indexed terms of Lambda(x). This
+is the usual X^(1-b) Omega(X^-1) / Lambda'(X^-1) with b = 0, applied to
+RiBM's evaluator, which carries an extra factor of X^(2t). The Forney unit
+folds X^-16 into its stepping constants: it evaluates the terms
+Omega_n alpha^((n+16)(p+1)) directly. The textbook form without these factors
+gives wrong values at every position but a few.
+
+Output word
+~~~~~~~~~~~
+
+For a winner w, the output symbol at position p is
+
+   c_p = r_p + (e_p if p is in F_w) + (Y_p if p is in R_w).
+
+The status of the codeword is ``out_fail`` = 0, ``out_winner`` = w and
+``out_corrections`` = the number of positions in C_w (at most 11). When the
+codeword fails, the output is the hard decisions, with ``out_fail`` = 1 and
+zero in the other two fields. The padding lane is output as zero.
+
+Modes
+~~~~~
+
+The CONTROL register of :doc:`interface` selects the mode of each codeword:
+
+* normal: as above.
+* hard-decision: only test vector 0 takes part, which is a plain
+  bounded-distance decoder.
+* bypass: the output is the hard decisions, with all status fields zero.
+
+Every mode has the same latency. A protocol error (see Framing) sets
+``out_fail`` in every mode.
+
+Framing
+-------
+
+A codeword is 64 beats on 64 consecutive cycles, starting with a beat whose
+``in_start`` is high. Beat b carries positions 4b to 4b + 3 in lanes 0 to 3.
+Lane 3 of beat 63 is padding. The input stage forces its symbol and
+reliability to zero, and it takes no part in the syndromes, the tracker, the
+root counts, the metrics or Forney, because as position 255 it would be the
+same field point as position 0.
+
+A codeword's slot is its start cycle and the 63 cycles after it, and every
+beat inside the slot belongs to that codeword. A beat inside the slot with
+``in_valid`` low is taken as a zero beat (symbols and reliabilities 0, weak
+index 0), and a start flag inside the slot is ignored. Either marks the
+codeword as a protocol error, so it is output with ``out_fail`` set and its
+hard decisions, as received, passed through. A start is accepted in any cycle
+after the slot of the previous accepted start, so starts can be 64 cycles or
+more apart. A beat with ``in_valid`` high outside every slot, and with no
+start, belongs to no codeword: it is dropped and counted. ``in_valid`` can be
+low between codewords for any number of cycles.
+
+The output carries the same framing, with ``out_start`` on the first beat and
+``out_valid`` high on all 64 beats. The status fields are valid with
+``out_start`` and held for the codeword. All output ports are zero while
+``out_valid`` is low.
+
+Latency and throughput
+----------------------
+
+The latency is 224 cycles for every codeword, whatever its errors, mode or
+status: ``out_start`` is high exactly 224 cycles after the cycle in which the
+codeword's ``in_start`` was sampled. The block accepts a new codeword every
+64 cycles without a gap, so the throughput is one codeword per 64 cycles,
+255 x 8 bits x 1.125 GHz / 64 = 35.9 Gb/s.
+
+Units and pipeline
+------------------
+
+Every unit runs at fixed offsets from its codeword's start, and each unit
+handles one codeword at a time for at most 64 cycles. Starts are at least 64
+cycles apart, so no unit is ever asked to take two codewords at once, and the
+latency can't depend on the data.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Instance
+     - Function
+   * - input stage
+     - ``u_input``
+     - framing, protocol checks, padding, two beats per delay-buffer word
+   * - syndromes
+     - ``u_syndrome``
+     - S_0 to S_15, four symbols a cycle
+   * - weak-symbol tracker
+     - ``u_tracker``
+     - three least reliable positions, their patterns, reliabilities and
+       deltas, and a four-codeword queue of them for the later units
+   * - syndrome updater
+     - ``u_updater``
+     - Gray-order steps, one delta addition each
+   * - key-equation engines
+     - ``u_engine0``, ``u_engine1``
+     - RiBM, 25 elements; engine 0 takes steps 0, 2, 4, 6, engine 1 steps
+       1, 3, 5, 7, eight cycles later
+   * - candidate store
+     - ``u_store``
+     - three 32x46 SRAMs as one 32 x 138 store: each candidate's locator
+       and evaluator, four codewords deep
+   * - Chien root counters
+     - ``u_chien0`` to ``u_chien7``
+     - root count and metric of each candidate over positions 0 to 254
+   * - winner select
+     - ``u_winner``
+     - success test and smallest metric
+   * - Forney
+     - ``u_forney``
+     - error values of the winner and the corrected symbols
+   * - delay buffers
+     - ``u_delay``
+     - 256x64 hard decisions and 256x32 reliabilities, eight codewords deep
+   * - output stage
+     - ``u_output``
+     - framing and status
+   * - register block
+     - ``u_regs``
+     - AXI4-Lite slave, control and counters
+   * - sequencer
+     - ``u_sequencer``
+     - per-codeword offsets and SRAM arbitration
+
+Timeline
+~~~~~~~~
+
+Offsets count in cycles from the cycle in which ``in_start`` is sampled.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Step
+   * - 0 to 63
+     - beats in; syndromes, tracker and deltas accumulate; delay-buffer
+       writes
+   * - 66
+     - syndromes and deltas registered; engine 0 loads test vector 0
+   * - 74
+     - engine 1 loads its first test vector
+   * - 82 to 138
+     - one candidate finishes every 8 cycles, is written to the store and
+       loads its Chien counter's shadow registers
+   * - 142 to 205
+     - eight Chien passes in lockstep, reliabilities read from the 256x32
+       buffer
+   * - 206 to 210
+     - root counts and metrics final, winner chosen, its polynomials read
+       from the store
+   * - 211 to 223
+     - Forney pipeline, hard decisions read ahead from the 256x64 buffer
+   * - 224
+     - first output beat
