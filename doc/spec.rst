@@ -159,8 +159,9 @@ The CONTROL register of :doc:`interface` selects the mode of each codeword:
   bounded-distance decoder.
 * bypass: the output is the hard decisions, with all status fields zero.
 
-Every mode has the same latency. A protocol error (see Framing) sets
-``out_fail`` in every mode.
+When BYPASS and HARD_ONLY are both set, the codeword is bypassed. Every
+mode has the same latency. A protocol error (see Framing) sets ``out_fail``
+in every mode, and the codeword counts as both FAILED and PROTOCOL.
 
 Framing
 -------
@@ -172,7 +173,8 @@ reliability to zero, and it takes no part in the syndromes, the tracker, the
 root counts, the metrics or Forney, because as position 255 it would be the
 same field point as position 0.
 
-A codeword's slot is its start cycle and the 63 cycles after it, and every
+A start is a beat sampled with both ``in_valid`` and ``in_start`` high. A
+codeword's slot is its start cycle and the 63 cycles after it, and every
 beat inside the slot belongs to that codeword. A beat inside the slot with
 ``in_valid`` low is taken as a zero beat (symbols and reliabilities 0, weak
 index 0), and a start flag inside the slot is ignored. Either marks the
@@ -180,8 +182,11 @@ codeword as a protocol error, so it is output with ``out_fail`` set and its
 hard decisions, as received, passed through. A start is accepted in any cycle
 after the slot of the previous accepted start, so starts can be 64 cycles or
 more apart. A beat with ``in_valid`` high outside every slot, and with no
-start, belongs to no codeword: it is dropped and counted. ``in_valid`` can be
-low between codewords for any number of cycles.
+start, belongs to no codeword: it is dropped and counted. So are the beats
+that follow an ignored start beyond the end of the slot, and the beats of a
+codeword that a core reset discarded. ``in_valid`` can be low between
+codewords for any number of cycles. ``in_start`` with ``in_valid`` low
+outside a slot is ignored and not counted.
 
 The output carries the same framing, with ``out_start`` on the first beat and
 ``out_valid`` high on all 64 beats. The status fields are valid with
