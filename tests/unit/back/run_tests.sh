@@ -1,0 +1,56 @@
+#!/usr/bin/env bash
+# Back-end unit tests
+
+set -euo pipefail
+
+cd "$(dirname "$0")/../../.."
+here=tests/unit/back
+build=build/unit_back
+units=("$@")
+if [ ${#units[@]} -eq 0 ]; then
+  units=(chien winner forney regs)
+fi
+
+declare -A count=([chien]=400 [winner]=600 [forney]=120 [regs]=0)
+declare -A sources=(
+  [chien]="rtl/barcoo_chien.sv"
+  [winner]="rtl/barcoo_winner.sv"
+  [forney]="rtl/barcoo_forney.sv rtl/barcoo_gf_inverse.sv"
+  [regs]="rtl/barcoo_regs.sv"
+)
+
+status=0
+for unit in "${units[@]}"; do
+  folder=$build/$unit
+  mkdir -p "$folder"
+  echo "== $unit"
+
+  # Write the vectors
+  if [ "${count[$unit]}" -gt 0 ]; then
+    PYTHONDONTWRITEBYTECODE=1 python3 $here/gen_cases.py "$unit" "$folder" --count "${count[$unit]}"
+  fi
+
+  # Build and run, with Verilator unless SIMULATOR=icarus
+  files="rtl/barcoo_pkg.sv $here/barcoo_clock_gate.sv ${sources[$unit]} $here/tb_$unit.sv"
+  if [ "${SIMULATOR:-verilator}" = icarus ]; then
+    build_command="iverilog -g2012 -o $folder/tb_$unit.vvp $files"
+    run_command="vvp -n $folder/tb_$unit.vvp"
+  else
+    build_command="verilator --binary --timing -j 2 -Wno-fatal -Wno-DECLFILENAME --top-module tb_$unit
+      --Mdir $folder/obj -o tb_$unit $files"
+    run_command="$folder/obj/tb_$unit"
+  fi
+  if ! $build_command > "$folder/build.log" 2>&1; then
+    echo "build of $unit failed, see $folder/build.log"
+    status=1
+    continue
+  fi
+  $run_command +folder="$folder" +cases="${count[$unit]}" | tee "$folder/run.log"
+
+  # Require a clean summary line
+  if ! grep -qE '^[0-9]+ passed, 0 failed$' "$folder/run.log"; then
+    echo "$unit FAILED"
+    status=1
+  fi
+done
+exit $status
