@@ -262,30 +262,74 @@ latency can't depend on the data.
 Timeline
 ~~~~~~~~
 
-Offsets count in cycles from the cycle in which ``in_start`` is sampled.
+Offsets count in cycles from the cycle in which ``in_start`` is sampled. The
+input stage registers the ports, so beat b of the codeword reaches the units
+in cycle 1 + b. The sequencer runs a timer for each codeword in flight and
+starts every step below at its offset, so a codeword's steps never depend on
+its data or on its neighbours.
 
 .. list-table::
    :header-rows: 1
 
    * - Offset
      - Step
-   * - 0 to 63
-     - beats in; syndromes, tracker and deltas accumulate; delay-buffer
-       writes
+   * - 0
+     - ``in_start`` sampled, together with the CONTROL mode
+   * - 1 to 64
+     - beats reach the syndrome unit and the tracker
+   * - 3 to 66
+     - two beats a word written to both delay buffers, in write slots
+   * - 65
+     - syndromes registered, updater starts
    * - 66
-     - syndromes and deltas registered; engine 0 loads test vector 0
+     - engine 0 loads test vector 0
+   * - 67
+     - tracker entries and deltas registered and queued with the
+       codeword's flags
    * - 74
      - engine 1 loads its first test vector
-   * - 82 to 138
-     - one candidate finishes every 8 cycles, is written to the store and
-       loads its Chien counter's shadow registers
-   * - 142 to 205
-     - eight Chien passes in lockstep, reliabilities read from the 256x32
-       buffer
-   * - 206 to 210
-     - root counts and metrics final, winner chosen, its polynomials read
-       from the store
-   * - 211 to 223
-     - Forney pipeline, hard decisions read ahead from the 256x64 buffer
+   * - 83 to 139
+     - step s finishes in cycle 83 + 8s, loads its Chien counter's shadow
+       registers and is written to the store
+   * - 136
+     - reliability read stream starts
+   * - 140
+     - the eight Chien passes start in lockstep
+   * - 141 to 204
+     - beats of the Chien pass
+   * - 206
+     - root counts and metrics final, winner select starts
+   * - 209
+     - winner decided
+   * - 214
+     - hard-decision read stream starts
+   * - 216
+     - the winner's polynomials are read from the store
+   * - 218
+     - Forney loads the winner
+   * - 219 to 282
+     - beats into Forney
+   * - 223 to 286
+     - corrected beats out of Forney
    * - 224
-     - first output beat
+     - ``out_start`` and the first output beat
+
+The winner is decided seven cycles before the store read. These cycles are
+padding that holds the latency at 224, and they are the margin for pipeline
+stages that timing closure may add to the Chien counters, the winner select
+or Forney.
+
+The two delay buffers alternate between write slots and read slots, one
+cycle each, whatever the codeword spacing. The input stage presents a word
+for two cycles, so a word is written in the first write slot, at most one
+cycle late. A read stream issues its 32 reads in read slots. Word w is read in
+cycle S + 1 + 2w or S + 2 + 2w after the stream starts in cycle S, and both
+cases leave it in the wrapper's output register in cycle S + 4 + 2w, where
+the beats are taken.
+
+The candidate store takes eight writes and one read per codeword. The read
+always wins, and a write that meets it waits one cycle. An engine holds its
+result for 16 cycles, so the write still finds its data. The store holds four
+codewords, addressed by the low two bits of the codeword tag and the test
+vector, and the delay buffers hold eight, addressed by the three-bit tag and
+the word.
