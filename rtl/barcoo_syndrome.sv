@@ -44,8 +44,13 @@ module barcoo_syndrome
   end
 
   // Accumulate every beat
+  // The reset is for four-state simulation of the netlist: synthesis folds
+  // the first-beat clear into the XOR trees, where an unknown start value
+  // would never resolve.
   always_ff @(posedge clk) begin
-    if (beat_valid) begin
+    if (!rst_n) begin
+      accumulator <= '0;
+    end else if (beat_valid) begin
       accumulator <= full_beat_next;
     end
   end
