@@ -1,0 +1,43 @@
+# Barcoo-RSD block settings
+
+set design barcoo_rsd
+set build_dir build/barcoo_rsd
+set threads 8
+
+# Synthesis
+set rtl_files [concat rtl/barcoo_pkg.sv [lsearch -all -inline -not [lsort [glob rtl/*.sv]] rtl/barcoo_pkg.sv]]
+set flavours {L SL}
+set synth_period 889
+set macros {fakeram_256x64 fakeram7_256x32 fakeram_32x46}
+
+# Scan
+set scan_enable scan_en
+
+# Floorplan
+set utilization 0.54
+set aspect_ratio 1.6
+set core_margin 2.16
+set macro_halo 2.16
+set region_utilization 0.54
+set region_limit 0.75
+
+# Units by band from west to east
+set west_units {u_syndrome u_input u_updater u_tracker u_queue}
+set engine_units {u_engine0 u_engine1}
+set chien_units {u_chien0 u_chien1 u_chien2 u_chien3 u_chien4 u_chien5 u_chien6 u_chien7 u_winner}
+set east_units {u_forney u_output}
+set south_units {u_regs}
+
+# Placement
+set max_routing_layer M7
+set place_density 0.68
+set setup_margin 0
+set hold_margin 5
+set slow_corner SS
+set fast_corner FF
+
+
+# Register duplication
+set duplicate_fanout 24
+set duplicate_target 32
+set duplicate_margin 150

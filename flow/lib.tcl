@@ -1,0 +1,196 @@
+# Flow library for OpenROAD stages
+
+source flow/asap7.tcl
+source flow/barcoo_rsd/config.tcl
+set_thread_count $threads
+
+# Stop the run with a message
+proc flow_fail {message} {
+  puts "FLOW FAIL: $message"
+  exit 1
+}
+
+# Read the technology, cells and macros, with Liberty at both corners
+proc read_views {} {
+  global tech_lef flavours macros slow_corner fast_corner
+  suppress_message STA 1212
+  suppress_message PPL 70
+  read_lef $tech_lef
+  foreach lef [concat [kit_cell_lefs $flavours] [kit_macro_lefs $macros]] {
+    read_lef $lef
+  }
+  define_corners $slow_corner $fast_corner
+  foreach corner [list $slow_corner $fast_corner] {
+    foreach lib [concat [kit_cell_libs $corner $flavours] [kit_macro_libs $macros]] {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+# Keep repair off the cells that synthesis avoids, scan flops aside
+proc set_flow_dont_use {} {
+  global dont_use
+  set_dont_use [get_lib_cells [lsearch -all -inline -not $dont_use SDF*]]
+}
+
+proc read_stage {name} {
+  global build_dir
+  puts "Reading $build_dir/$name.odb"
+  read_db $build_dir/$name.odb
+  set_flow_dont_use
+}
+
+proc write_stage {name} {
+  global build_dir
+  puts "Writing $build_dir/$name.odb"
+  write_db $build_dir/$name.odb
+}
+
+# Read the flow constraints and stop on any warning, such as a name that
+# matches nothing
+proc read_constraints {} {
+  global design
+  set sdc flow/$design/$design.sdc
+  tee -quiet -variable sdc_log "read_sdc $sdc"
+  puts -nonewline $sdc_log
+  if {[regexp {\[(WARNING|ERROR) STA-[0-9]+\][^\n]*} $sdc_log line]} {
+    flow_fail "$sdc: $line"
+  }
+}
+
+# Cells of one unit, by instance-name prefix
+proc unit_insts {prefix} {
+  global block
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[string match $prefix/* [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+proc inst_area {insts} {
+  set area 0
+  foreach inst $insts {
+    set master [$inst getMaster]
+    set area [expr {$area + [$master getWidth] * [$master getHeight]}]
+  }
+  return [expr {$area / 1e6}]
+}
+
+# Report WNS, TNS and hold at both corners, in ps
+proc report_stage_timing {name} {
+  global build_dir
+  puts "Timing of $name"
+  foreach corner [sta::scenes] {
+    puts [format "  %-3s setup wns %8.1f tns %10.1f  hold wns %8.1f" $corner \
+      [expr {1e12 * [sta::worst_slack_scene $corner max]}] \
+      [expr {1e12 * [sta::total_negative_slack_scene_cmd $corner max]}] \
+      [expr {1e12 * [sta::worst_slack_scene $corner min]}]]
+  }
+  set report $build_dir/${name}_timing.rpt
+  report_checks -path_delay max -group_path_count 50 -format end > $report
+  report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 1 >> $report
+  report_checks -path_delay min -group_path_count 20 -format end >> $report
+  report_checks -path_delay min -fields {fanout cap slew} -digits 1 >> $report
+}
+
+# Stop on an unconstrained endpoint, an unclocked register or a loop
+proc check_constrained {} {
+  tee -quiet -variable setup_log "check_setup -verbose"
+  if {[string trim $setup_log] ne ""} {
+    puts $setup_log
+    flow_fail "check_setup is not clean"
+  }
+  puts "check_setup is clean"
+}
+
+# Stop on a macro outside the core, off the grid or overlapping another
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set grid [[ord::get_db_tech] getManufacturingGrid]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set name [$inst getName]
+    set box [$inst getBBox]
+    if {![$inst isPlaced]} {
+      flow_fail "macro $name is not placed"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      flow_fail "macro $name lies outside the core"
+    }
+    if {[$box xMin] % $grid || [$box yMin] % $grid} {
+      flow_fail "macro $name is off the grid"
+    }
+    foreach {other x0 y0 x1 y1} $boxes {
+      if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+        flow_fail "macro $name overlaps $other"
+      }
+    }
+    lappend boxes $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }
+  puts "[expr {[llength $boxes] / 5}] macros are legal"
+}
+
+proc unit_of {name} {
+  expr {[string first / $name] > 0 ? [lindex [split $name /] 0] : "top"}
+}
+
+# List the worst setup paths with their units and logic depth (cells after
+# the launching register), and sum the endpoints below a slack margin by
+# pair of units
+proc report_worst_paths {name count margin} {
+  global build_dir
+  set report [open $build_dir/${name}_paths.rpt w]
+  puts $report [format "%8s %5s  %-52s %-52s" slack depth startpoint endpoint]
+  set pairs {}
+  set clock_ports [lmap clock [all_clocks] { get_full_name [get_property $clock sources] }]
+  foreach path_end [find_timing_paths -path_delay max -group_path_count $count -endpoint_path_count 1 -sort_by_slack] {
+    set slack [expr {1e12 * [$path_end slack]}]
+    if {$slack >= $margin} break
+    set pins [[$path_end path] pins]
+    set first [expr {[llength $pins] - 1}]
+    if {[get_full_name [lindex $pins $first]] in $clock_ports} {
+      incr first -1
+    }
+    set start [get_full_name [lindex $pins $first]]
+    set end [get_full_name [$path_end pin]]
+    set depth [expr {$first < [llength $pins] - 1 ? -1 : 0}]
+    foreach pin [lrange $pins 1 $first-1] {
+      if {[get_property $pin direction] eq "output"} {
+        incr depth
+      }
+    }
+    puts $report [format "%8.1f %5d  %-52s %-52s" $slack $depth $start $end]
+    set pair "[unit_of $start] -> [unit_of $end]"
+    if {![dict exists $pairs $pair]} {
+      dict set pairs $pair [list 0 1e9 0]
+    }
+    lassign [dict get $pairs $pair] endpoints worst deepest
+    dict set pairs $pair [list [incr endpoints] [expr {min($worst, $slack)}] [expr {max($deepest, $depth)}]]
+  }
+  puts $report "\nEndpoints under $margin ps by unit"
+  puts $report [format "%-36s %9s %8s %6s" "start -> end" endpoints worst depth]
+  dict for {pair figures} $pairs {
+    puts $report [format "%-36s %9d %8.1f %6d" $pair {*}$figures]
+  }
+  close $report
+}
+
+# Report the share of SLVT cells, which the chip's leakage budget holds to 25%
+proc report_vt_share {} {
+  set all 0
+  set fast 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} continue
+    incr all
+    if {[string match *_SL [$master getName]]} {
+      incr fast
+    }
+  }
+  puts [format "SLVT cells: %d of %d (%.1f%%)" $fast $all [expr {100.0 * $fast / $all}]]
+}

@@ -1,0 +1,82 @@
+Runs
+====
+
+Each run below decided something in the flow, and its record gives the
+tool's own lines, the diagnosis and the fix. Figures are at the SS corner
+(hold at FF) with 5% OCV, 27 ps of setup uncertainty and ideal clocks, from
+the flow's own constraints. The SRAM Liberty is typical only, so every
+figure that involves an SRAM path is an estimate. Routing has not been run,
+so the overflow and DRC columns are empty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - :doc:`001_synthesis`
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 8,743
+   * - :doc:`002_region_fences`
+     - global placement (GPL-0305)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - :doc:`003_slvt_share`
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 8,460
+   * - :doc:`004_scan_enable`
+     - design repair
+     - -720.8
+     - -1,443,264
+     - -17.9
+     -
+     -
+     -
+   * - :doc:`005_placement`
+     - placement
+     - 7.8
+     - 0
+     - 4.2
+     -
+     -
+     - 9,122
+   * - :doc:`006_register_duplication`
+     - duplication (on run 008)
+     - 2.5
+     - 0
+     - 5.1
+     -
+     -
+     - 9,057
+   * - :doc:`008_current_rtl`
+     - placement
+     - -0.4
+     - -0.4
+     - 4.7
+     -
+     -
+     - 9,054
+
+Areas are cells and macros. :doc:`007_floorplan_check` shows the floorplan
+check on the placed database and on a broken copy of it, and
+:doc:`009_flow_guards` the flow stopping on an unconnected SRAM supply and on
+a constraint that matches nothing.
