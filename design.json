@@ -15,7 +15,7 @@
   ],
   "bench": {
     "top": "barcoo_rsd_tb",
-    "files": ["tb/barcoo_rsd_tb.sv"],
+    "files": ["tb/barcoo_ref_pkg.sv", "tb/barcoo_rsd_scoreboard_pkg.sv", "tb/barcoo_rsd_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
@@ -35,7 +35,7 @@
   "macros": ["fakeram_256x64", "fakeram7_256x32", "fakeram_32x46"],
   "platform": "asap7",
   "flow": {
-    "config": "flow/barcoo_rsd/setup.tcl",
+    "config": "flow/barcoo_rsd/config.tcl",
     "sdc": ["constraints/barcoo_rsd.func.sdc"]
   },
   "goal": {"figure": "bench_cycles_per_codeword", "claimed": 64},

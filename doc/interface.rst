@@ -264,6 +264,11 @@ Collisions
    * - start meeting the end of a core reset
      - a start sampled at the first edge that samples ``rst_n`` high is
        accepted
+   * - AXI access to a core-domain register meeting a core reset
+     - an address handshake at an edge that samples ``rst_n`` low is
+       answered with SLVERR and STATUS.CORE_RESET reads 1; at the first edge
+       that samples ``rst_n`` high it is answered normally with the reset
+       values
    * - CONTROL write meeting a start
      - see Configuration and codewords
 

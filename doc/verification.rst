@@ -1,0 +1,188 @@
+Verification
+============
+
+The top-level testbench ``barcoo_rsd_tb`` holds one ``barcoo_rsd`` as
+``dut``, drives both clocks, both resets, the input stream and the AXI4-Lite
+port, and checks every output in every cycle against a reference of its own.
+It is written from :doc:`spec` and :doc:`interface` alone. It uses no DPI,
+writes no files, sets no parameters and does not look inside the design. A run
+passes when its last line is ``BENCH PASS``.
+
+Running the bench
+-----------------
+
+The bench is three files, which must be compiled in this order (their
+alphabetical order) after the design package and the RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``tb/barcoo_ref_pkg.sv``
+     - field arithmetic, RS encoder, behavioural decoder and the encoder's
+       prediction
+   * - ``tb/barcoo_rsd_scoreboard_pkg.sv``
+     - the edge-by-edge model of the block, the output checks and the
+       stimulus queues
+   * - ``tb/barcoo_rsd_tb.sv``
+     - clocks, drivers and the eight runs
+
+::
+
+   verilator --binary --timing -j 2 -Wno-fatal --top-module barcoo_rsd_tb \
+     rtl/barcoo_pkg.sv <other rtl/*.sv> tb/models/*.sv tb/*.sv
+   obj_dir/Vbarcoo_rsd_tb +test=workload +period_ns=0.889
+
+Run it from the project's root, because the ``vectors`` run reads
+``tests/cases/``. ``+seed=N`` changes the random stimulus (default 1). The
+eight runs together take about 4 s of simulation on the RTL, and the build
+about a minute.
+
+The bench's timescale is 1 ns with 1 ps precision. ``+period_ns`` sets the
+core clock, whose high phase is the period halved and rounded down to a whole
+picosecond (444 ps high and 445 ps low at 0.889 ns). ``axi_aclk`` toggles in
+the same time step as every rising edge of ``clk``, so its rising edges fall
+on every second core edge. Both resets are held low for the first eight core
+cycles. ``scan_en`` and ``scan_in`` stay at 0.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Plusargs
+     - Stimulus
+     - Checked on top of the per-cycle checks
+   * - ``+test=workload``
+     - 300 codewords back to back, 0 to 12 errors each, reliabilities biased
+       low on the errors, a counter read about every 600 cycles
+     - the gap between every two ``out_start`` (64 cycles), the counters at
+       the end; prints ``FIGURE cycles_per_codeword``
+   * - ``+test=vectors``
+     - the case sets ``single_sweep``, ``edges``, ``chase`` and ``random``
+       from ``tests/cases/``, back to back, with CONTROL changed inside the
+       slot before each change of mode
+     - data and status of every codeword against its case file
+   * - ``+test=spacing``
+     - starts 64 to 200 cycles apart in single-cycle steps, noise on the
+       data lines between codewords
+     - the latency of every codeword
+   * - ``+test=protocol``
+     - start flags at offsets 1, 40 and 63, ``in_valid`` low for one and for
+       several beats, stray beats after slots and between codewords, in all
+       three modes
+     - ``out_fail`` and pass-through data, PROTOCOL and DROPPED, a clear of
+       DROPPED
+   * - ``+test=core_reset``
+     - ``rst_n`` alone from beat 37 of a codeword for 97 cycles, for one
+       cycle at beat 20 of a codeword, and while only outputs are in flight,
+       with register traffic throughout; then eight short resets with a
+       STATUS or CODEWORDS read and a CLEAR write at edges from one before
+       to two after the first edge that samples ``rst_n`` low, and the same
+       around the first edge that samples it high
+     - outputs low from the first edge that samples ``rst_n`` low, no beat
+       of a discarded codeword, counters cleared, SLVERR for core-domain
+       registers and working CONTROL during the reset, a start accepted at
+       the edge that ends the reset
+   * - ``+test=axi_reset``
+     - CONTROL set to bypass, then ``axi_aresetn`` alone for 40 AXI cycles
+       in mid-traffic with a write address held and a read address offered
+     - ready and valid low during the reset, CONTROL back to 0 for the next
+       start, counters kept, a read and a write taken in the first AXI cycle
+       after the reset
+   * - ``+test=axi``
+     - every register and some unmapped addresses, strobes, writes to
+       read-only registers, AW before W, W before AW and both together,
+       back-pressure on B and R, a read and a write of CONTROL at one edge,
+       CLEAR swept against DROPPED and CODEWORDS increments
+     - responses and read data, the counter after each clear
+   * - ``+test=modes``
+     - the same mix of error counts in normal, bypass and hard-decision
+       modes, then a CONTROL write swept from three core edges before to
+       three after a start
+     - the mode each codeword is decoded in
+
+Every run that outputs codewords prints ``FIGURE latency_cycles N``, with N
+the latency that every codeword showed. A run fails if any codeword's
+latency differs from the specification's 224 cycles, so all runs print the
+same N when they pass.
+
+Per-cycle checks
+----------------
+
+A model inside the bench follows the block edge by edge. On each rising edge
+of ``clk`` it samples the inputs as the design does, frames them into slots,
+counts stray beats, tracks the core reset and the counters, and on each
+rising edge of ``axi_aclk`` it runs an AXI4-Lite slave with the readies,
+responses and read data that :doc:`interface` gives. When a slot closes, the
+bench decodes it and schedules its 64 output beats 224 cycles after the cycle
+of its start.
+
+On each falling edge of ``clk`` the bench compares the outputs with that
+schedule. ``out_*`` must be all zero in a cycle without a scheduled beat.
+``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid`` and
+``axi_rvalid`` are checked in every cycle, and ``axi_bresp``, ``axi_rresp``
+and ``axi_rdata`` whenever their valid is high.
+
+An AXI access is answered as in reset when its handshake edge samples
+``rst_n`` low, which includes the first edge of a reset, and normally at the
+edge that first samples ``rst_n`` high. Counter reads return the value
+before the edge, which is 0 at the edge that ends a reset.
+
+The latency is measured separately from what leaves the block. Each
+``out_start`` is matched with the oldest codeword in flight, and every
+codeword that enters must leave before the run ends unless a core reset
+discards it.
+
+References
+----------
+
+The expected data and status come from a behavioural decoder in
+``tb/barcoo_ref_pkg.sv``, written step by step from the decoding arithmetic of
+the specification: Horner syndromes by beat, the three least reliable
+positions, the syndrome deltas, RiBM for each test vector, the root count,
+degree and length test, the metric, the winner and the Forney values.
+
+A second, independent reference checks both the decoder and the design. Each
+random codeword is a message encoded by the bench's own systematic RS
+encoder, and the bench knows exactly which symbols it changed. From that
+alone it predicts the outcome. The original codeword wins when some test
+vector leaves at most eight errors, the winner is the cheapest such vector,
+and the corrections are the error positions together with its flipped
+positions. Any other codeword differs from the received word in at least 17
+minus the number of errors positions that are correct, so the sum of the
+smallest reliabilities over that many correct positions bounds its metric
+from below. The prediction is taken as certain only when the original's
+metric is below that bound, or in hard-decision mode when at most eight
+errors are present. For a certain prediction, both the bench's decoder and
+the design's output must match it exactly. For the rest, a codeword that
+leaves with ``out_fail`` low must be a valid codeword.
+
+In the ``vectors`` run the case files from the reference model are a third
+reference, and both the bench's decoder and the design's output must match
+them exactly.
+
+The end of each run prints how many codewords were checked against each
+reference and how many times the references agreed.
+
+Limits
+------
+
+``scan_out`` is not checked, because it has no meaning in functional mode.
+The AXI data and response fields are not checked while their valid is low,
+and CONTROL is never set to bypass and hard-decision at once, because the
+specification defines neither. A start flag always comes with ``in_valid``
+high outside a slot.
+
+Changing the bench
+------------------
+
+Tests queue their work, and one driver process for the stream and one for
+each AXI channel put it on the ports at falling edges of ``clk``. A timed
+step or request fails the run if it can't be issued in its cycle. Keep the
+model's work in class methods and compare arrays in loops. Verilator inlines
+module tasks and functions at every call, unrolls their loops and turns an
+array comparison into one nested expression, so the bench would otherwise
+take minutes to compile.
