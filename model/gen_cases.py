@@ -265,6 +265,65 @@ def chase(rng):
     return cases
 
 
+def metric_case(rng, lower_wins, label):
+    """Two candidates decode to two codewords 17 apart, and the metric decides.
+
+    The word lies 8 symbols from codeword A and 9 from codeword B = A + W,
+    where W is a minimum-weight codeword. One of the 9 is the least reliable
+    symbol, whose weakest-bit flip turns it into B's symbol, so test vector 0
+    decodes to A and test vector 1 to B. The reliabilities of the two changed
+    sets differ by 1 or 2, so the winner follows the reliabilities that the
+    Chien counters read.
+    """
+    codeword = random_codeword(rng)
+    position = rng.randrange(gf.MESSAGE_LENGTH)
+    weak_bit = rng.randrange(8)
+    message = [0] * gf.MESSAGE_LENGTH
+    message[position] = 1 << weak_bit
+    minimum = gf.encode(message)
+    support = [p for p in range(model.POSITIONS) if minimum[p]]
+    others = [p for p in support if p != position]
+    rng.shuffle(others)
+    toward_b = others[:8]
+    toward_a = others[8:]
+    hard = list(codeword)
+    for p in toward_b:
+        hard[p] ^= minimum[p]
+    weak = [rng.randrange(8) for _ in range(model.POSITIONS)]
+    weak[position] = weak_bit
+    rel = [rng.randrange(12, 16) for _ in range(model.POSITIONS)]
+    rel[position] = 0
+    for p in rng.sample([p for p in range(model.POSITIONS) if p not in support], 2):
+        rel[p] = 1
+    for p in toward_b + toward_a:
+        rel[p] = rng.randrange(2, 12)
+    margin = rng.randrange(1, 3)
+    metric_a = sum(rel[p] for p in toward_b)
+    metric_b = sum(rel[p] for p in toward_a)
+    target_b = metric_a - margin if lower_wins == 1 else metric_a + margin
+    step = 1 if target_b > metric_b else -1
+    while metric_b != target_b:
+        candidates = [p for p in toward_a if 2 <= rel[p] + step <= 11]
+        if not candidates:
+            break
+        rel[rng.choice(candidates)] += step
+        metric_b += step
+    return Case(codeword, hard, rel, weak, random_padding(rng, rng.randrange(16)),
+                model.NORMAL, label)
+
+
+def metric(rng):
+    cases = []
+    for index in range(16):
+        wanted = index % 2
+        label = "metric decides, vector %d wins" % wanted
+        cases.append(build_until(
+            rng, lambda r: metric_case(r, wanted, label),
+            lambda c: c.successful_vectors()[:2] == [0, 1] and c.winner == wanted
+            and c.fail == 0))
+    return cases
+
+
 def random_set(rng, count=200):
     cases = []
     for index in range(count):
@@ -326,7 +385,7 @@ def main(arguments):
     os.makedirs(directory, exist_ok=True)
     rng = random.Random(SEED)
     builders = [("single_sweep", single_sweep), ("edges", edges),
-                ("chase", chase), ("random", random_set)]
+                ("chase", chase), ("random", random_set), ("metric", metric)]
     rows = []
     for name, builder in builders:
         print("generating %s" % name, flush=True)

@@ -451,7 +451,7 @@ module barcoo_rsd_tb;
   logic [31:0] vector_count [0:0];
 
   task automatic test_vectors();
-    string names [4];
+    string names [5];
     string prefix;
     int file;
     int count;
@@ -461,7 +461,7 @@ module barcoo_rsd_tb;
     bit [1:0] next_mode;
     bit [59:0] raw;
 
-    names = '{"single_sweep", "edges", "chase", "random"};
+    names = '{"single_sweep", "edges", "chase", "random", "metric"};
     total = 0;
     mode = 2'b00;
     foreach (names[n]) begin
@@ -822,6 +822,10 @@ module barcoo_rsd_tb;
     axi_write(ADDR_CONTROL, 32'h3, 4'hF, response, 2, 0);
     axi_read(ADDR_CONTROL, value, response);
     axi_write(ADDR_CONTROL, 32'h1, 4'hF, response, 1, 0);
+    axi_read(ADDR_CONTROL, value, response);
+    axi_write(ADDR_CONTROL, 32'h2, 4'hF, response, 2, 0);
+    axi_read(ADDR_CONTROL, value, response);
+    axi_write(ADDR_CONTROL, 32'h0, 4'hF, response, 1, 0);
     axi_read(ADDR_CONTROL, value, response);
     axi_write(ADDR_CONTROL, 32'h0, 4'hF, response, 0, 0);
     axi_read(ADDR_CONTROL, value, response);

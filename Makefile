@@ -1,0 +1,59 @@
+# Barcoo-RSD build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+TOP := barcoo_rsd
+CONFIG := signoff/$(TOP).toml
+THREADS ?= 8
+RTL_FILES := rtl/barcoo_pkg.sv $(filter-out rtl/barcoo_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+BENCH_FILES := $(sort $(wildcard tb/*.sv)) $(sort $(wildcard tb/models/*.sv))
+TB_BUILD := build/tb_make
+
+include flow/flow.mk
+
+.PHONY: test model cases unit bench function early check-floorplan ci-summary signoff
+
+# Run everything that CI runs
+test:
+	scripts/ci_steps.sh
+
+# Check the reference model
+model:
+	python3 model/test_model.py
+
+# Regenerate the vectors and compare them with the committed ones
+cases:
+	python3 model/gen_cases.py build/cases
+	diff -r --exclude=README.rst tests/cases build/cases
+	@echo "cases: committed vectors match the generator"
+
+# Run the unit benches
+unit:
+	tests/unit/front/run.sh
+	tests/unit/back/run_tests.sh
+
+# Build and run the top-level bench with the project's own Verilator build
+bench:
+	@mkdir -p $(TB_BUILD)
+	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module $(TOP)_tb \
+		--output-groups 4 --output-split-cfuncs 1000 -CFLAGS -O1 \
+		-Mdir $(TB_BUILD) $(RTL_FILES) $(BENCH_FILES)
+	passed=0; failed=0; \
+	for run in $$(python3 -c 'import json;print(" ".join(a.split("=")[1] for a in json.load(open("design.json"))["bench"]["plusargs"]))'); do \
+		$(TB_BUILD)/V$(TOP)_tb +test=$$run +period_ns=0.889 > $(TB_BUILD)/$$run.log 2>&1 || true; \
+		if [ "$$(grep -v '^- ' $(TB_BUILD)/$$run.log | tail -1)" = "BENCH PASS" ]; then passed=$$((passed + 1)); echo "bench: $$run passed"; \
+		else failed=$$((failed + 1)); echo "bench: $$run FAILED"; tail -5 $(TB_BUILD)/$$run.log; fi; \
+	done; \
+	echo "bench: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+
+# Run the sign-off checks of the function group
+function:
+	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+
+# Check the constraints and taps on the placed database
+early: $(B)/4_place.odb
+	signoff run $(CONFIG) --early $(B)/4_place.odb
+
+# Run the whole sign-off
+signoff:
+	signoff run $(CONFIG)
