@@ -61,8 +61,8 @@ Runs
      - the gap between every two ``out_start`` (64 cycles), the counters at
        the end; prints ``FIGURE cycles_per_codeword``
    * - ``+test=vectors``
-     - the case sets ``single_sweep``, ``edges``, ``chase`` and ``random``
-       from ``tests/cases/``, back to back, with CONTROL changed inside the
+     - the case sets ``single_sweep``, ``edges``, ``chase``, ``random`` and
+       ``metric`` from ``tests/cases/``, back to back, with CONTROL changed inside the
        slot before each change of mode
      - data and status of every codeword against its case file
    * - ``+test=spacing``
@@ -172,9 +172,9 @@ Limits
 
 ``scan_out`` is not checked, because it has no meaning in functional mode.
 The AXI data and response fields are not checked while their valid is low,
-and CONTROL is never set to bypass and hard-decision at once, because the
-specification defines neither. A start flag always comes with ``in_valid``
-high outside a slot.
+because the specification gives them no value there. The bench never sets
+BYPASS and HARD_ONLY at once, and never sends ``in_start`` with ``in_valid``
+low outside a slot, although the specification defines both cases.
 
 Changing the bench
 ------------------
