@@ -11,7 +11,7 @@ TB_BUILD := build/tb_make
 
 include flow/flow.mk
 
-.PHONY: test model cases unit bench function early check-floorplan ci-summary signoff
+.PHONY: test model cases unit fourstate check_slvt bench function early signoff
 
 # Run everything that CI runs
 test:
@@ -31,6 +31,15 @@ cases:
 unit:
 	tests/unit/front/run.sh
 	tests/unit/back/run_tests.sh
+	tests/unit/top/run.sh
+
+# Run the four-state simulation on the RTL
+fourstate:
+	scripts/fourstate/fourstate.sh
+
+# Hold the SLVT share of the placed design to the leakage budget
+check_slvt: $(B)/4_place.odb
+	scripts/check_slvt.tcl $(B)/4_place.odb
 
 # Build and run the top-level bench with the project's own Verilator build
 bench:
