@@ -333,3 +333,97 @@ result for 16 cycles, so the write still finds its data. The store holds four
 codewords, addressed by the low two bits of the codeword tag and the test
 vector, and the delay buffers hold eight, addressed by the three-bit tag and
 the word.
+
+Clocks, resets and modes
+------------------------
+
+``clk`` (``core_clk``, 889 ps) clocks everything but the register block's AXI
+side, which runs on ``axi_aclk`` (``axi_clk``, 1778 ps). The chip divides
+``axi_aclk`` from the core clock with aligned rising edges, so every path
+between the two clocks is a single-cycle path of 889 ps and the block has no
+synchronizer. The constraints add 20 ps to the setup and hold uncertainty of
+those paths for the skew that :doc:`integration` allows between the two clock
+pins.
+
+Both resets are synchronous and active low, and every flip-flop has a
+synchronous reset or none, because the kit's scan flops have no asynchronous
+reset. Control state is reset. Wide data registers are reset only where a
+four-state simulation needs it (the syndrome accumulators). A clock-gated bank
+with reset flops has the reset in its gate enable, so that the reset acts while
+the bank is idle. What each reset does at the ports is in :doc:`interface`.
+
+Clock gates are the kit's ICG cells behind the wrapper ``barcoo_clock_gate``,
+with their test enable on ``scan_en``. They cover the engines' result
+registers, the Chien counters' shadow registers, the four-codeword queue and
+the CONTROL register.
+
+The block has two modes. In ``func`` both clocks run at their periods and
+``scan_en`` is low. In ``shift`` the chip's clock controller drives both clock
+pins with one 200 MHz test clock and ``scan_en`` is high. The 12 scan chains
+are stitched by location after placement. The few ``axi_clk`` flops end one
+chain behind a lockup latch.
+
+Floorplan
+---------
+
+The block is a rectangle of 1.6:1 with its long side from west to east. Its
+core is sized from the scan-inserted netlist at 54% utilization, counting
+standard cells and macros: 7,970 um2 of cells and 1,258 um2 of macros give a
+core of 163 x 102 um. The data flow runs from west to east, and the units lie
+in bands in that order. Each band is sized from its units' synthesized area at
+54% over the core height, and the bands share the width that is left for the
+units that belong to no band (the sequencer, the store and delay-buffer
+logic).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band, from west
+     - Units
+   * - about 0 to 22%
+     - input stage, syndromes, tracker and its queue, updater, next to the
+       ``in_*`` pins
+   * - about 22 to 44%
+     - engine 0 in the north half, engine 1 in the south half
+   * - about 44 to 53%
+     - the three 32x46 store SRAMs stacked at mid height, pins facing east,
+       and the register block at the south edge under the AXI pins
+   * - about 53 to 77%
+     - the eight Chien counters in two columns of four, winner select
+   * - about 77 to 100%
+     - the 256x32 and 256x64 delay buffers side by side against the north
+       edge, pins facing west, with Forney and the output stage under them,
+       next to the ``out_*`` pins
+
+The bands guide the global placer rather than fence it, because fenced units
+left the rest of the logic too little room. Pins are placed by interface:
+``in_*`` on the west edge, ``out_*`` on the east edge, ``axi_*`` at the centre
+of the south edge, and ``clk``, ``rst_n`` and the scan pins on the north edge
+with ``clk`` at its centre.
+
+The power grid has rails on M1 and M2 and a mesh of 1.6 um straps on M8
+(10.8 um pitch) and M9 (21.6 um pitch), which carries the supply pins. M5
+straps join the rails to the mesh and the SRAMs' M4 pins to it. Signals and
+clocks use M2 to M7. The kit's SRAM Liberty gives about 3.1 mW per SRAM at
+889 ps, more than the 1.5 mW that the requirements assume, so the grid is
+sized for the Liberty figure.
+
+Timing budget
+-------------
+
+At SS with 5% OCV and 27 ps of setup uncertainty, a scan flop's
+clock-to-output and setup take about 90 ps of the 889 ps, which leaves room
+for about 19 XOR2 levels. The RiBM iteration is the loop that can't be
+pipelined: the discrepancy and scale registers broadcast to 25 elements, each
+with a general multiplier and an XOR. It synthesizes to 12 or 13 levels.
+Forney's inverse, the tracker's merge and the winner's comparison tree are
+pipelined to fit. High-fanout registers such as the engines' discrepancy and
+scale registers are copied by a flow stage that works from placed timing, not
+in the RTL.
+
+The ports take their budgets from the mean clock arrival at the registers:
+355 ps of input delay on the west stream, 445 ps of output delay on the east
+stream, 890 ps each way on the AXI pins against ``axi_clk``, and 445 ps on the
+north pins. Every output comes straight from a register, and no input reaches
+an output through logic alone. ``rst_n`` is the critical input, because the
+outputs must be low from the first edge that samples it low.
