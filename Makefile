@@ -11,7 +11,7 @@ TB_BUILD := build/tb_make
 
 include flow/flow.mk
 
-.PHONY: test model cases unit fourstate check_slvt bench function early signoff
+.PHONY: test model cases unit fourstate fourstate_netlist check_slvt bench function early signoff
 
 # Run everything that CI runs
 test:
@@ -36,6 +36,10 @@ unit:
 # Run the four-state simulation on the RTL
 fourstate:
 	scripts/fourstate/fourstate.sh
+
+# Run the four-state simulation on the synthesized netlist
+fourstate_netlist: $(B)/1_synth.v
+	scripts/fourstate/fourstate.sh $(B)/1_synth.v
 
 # Hold the SLVT share of the placed design to the leakage budget
 check_slvt: $(B)/4_place.odb

@@ -38,6 +38,8 @@ $(B)/1_synth.stamp: $(RTL) flow/synth.tcl flow/abc.script $(COMMON) FORCE
 	$(stamp)
 $(B)/1_synth.v: $(B)/1_synth.stamp
 	$(YOSYS) -c flow/synth.tcl -q -l $(B)/logs/1_synth.log
+	@if grep -q "cannot detect the invertor gate" $(B)/logs/1_synth.log; then \
+		echo "FLOW FAIL: ABC found no inverter in its library, so its netlist is wrong"; rm -f $@; exit 1; fi
 
 $(B)/1_scan.stamp: $(B)/1_synth.v flow/scan.tcl $(SCRIPTS) FORCE
 	$(stamp)

@@ -40,12 +40,17 @@ puts $channel "set_load 3.9"
 close $channel
 set lib_args [concat {*}[lmap lib $cell_libs { list -liberty $lib }]]
 
-# Keep inverters LVT and clock inverters out. SLVT inverters cost the same
-# area, so ABC takes SLVT for nearly all of them and passes the chip's 25%
-# SLVT share. Barring the SLVT buffers as well crashes ABC.
-abc -D $synth_period -script flow/abc.script -constr $constraints {*}$lib_args {*}$dont_use_args \
-  -dont_use INV*_ASAP7_75t_SL -dont_use CKINV*
+abc -D $synth_period -script flow/abc.script -constr $constraints {*}$lib_args {*}$dont_use_args
 setundef -zero
+
+# Swap SLVT inverters for their LVT twins of the same footprint. SLVT
+# inverters cost the same area, so ABC takes SLVT for nearly all of them and
+# passes the chip's 25% SLVT share. Barring them from ABC instead leaves its
+# library without an inverter, and ABC then drops inversions and writes a
+# wrong netlist.
+foreach drive {1 2 3 4 5 6 8 11 13} {
+  chtype -map INVx${drive}_ASAP7_75t_SL INVx${drive}_ASAP7_75t_L
+}
 splitnets
 opt_clean -purge
 

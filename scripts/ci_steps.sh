@@ -40,6 +40,7 @@ step unit make unit
 step fourstate make fourstate
 step function make function
 step place make place
+step fourstate_netlist make fourstate_netlist
 step early make early
 step floorplan make check_floorplan
 step slvt make check_slvt

@@ -38,3 +38,8 @@ reason = "scan chains are stitched by location after placement"
 
 [power]
 workload = "test=workload"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch where a scan chain passes from the core_clk tree to the axi_clk tree"
