@@ -76,6 +76,28 @@ so the overflow and DRC columns are empty.
      -
      - 9,054
 
+   * - :doc:`010_abc_inverter`
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 8,757
+
+   * - :doc:`011_fixed_netlist`
+     - placement
+     - 4.2
+     - 0
+     - 4.2
+     -
+     -
+     - 9,436
+
+Runs 003 to 008 timed a netlist in which ABC had lost inversions, as run 010
+found. Their figures describe that netlist, not the RTL, and run 011 repeats
+placement on the fixed one.
+
 Areas are cells and macros. :doc:`007_floorplan_check` shows the floorplan
 check on the placed database and on a broken copy of it, and
 :doc:`009_flow_guards` the flow stopping on an unconnected SRAM supply and on
