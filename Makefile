@@ -61,7 +61,7 @@ bench:
 
 # Run the sign-off checks of the function group
 function:
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # Check the constraints and taps on the placed database
 early: $(B)/4_place.odb

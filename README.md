@@ -38,7 +38,7 @@ what has been measured and where.
 | Routing, antennas, DRC, LVS | clean | not run | |
 | Sign-off timing with parasitics, both modes | slack >= 0 | not run | |
 | Static IR drop | 3% per rail | not run | |
-| Coverage | 90% of lines and branches | not run by the sign-off command | |
+| Coverage | 90% of lines and branches | 100% of 772 lines and 346 branches | `signoff run --only coverage` on the RTL of f1434b2 |
 
 The plan estimated 47,000 placed cells. The tracker came out at about three
 times its estimate and the Chien counters at 1.4 times, so the block has
@@ -95,7 +95,7 @@ The test command, which CI runs, is:
 | `make fourstate` | the four-state simulation on the RTL |
 | `make fourstate_netlist` | the four-state simulation on the synthesized netlist |
 | `make bench` | the top-level bench with the project's own Verilator build |
-| `make function` | sign-off checks lock, design, bench and mutants |
+| `make function` | sign-off checks lock, design, bench, coverage and mutants |
 | `make place` | the flow from synthesis to placement |
 | `make duplicate` | the register-duplication stage and its report |
 | `make early` | the early sign-off run on the placed database |
