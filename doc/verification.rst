@@ -186,3 +186,33 @@ model's work in class methods and compare arrays in loops. Verilator inlines
 module tasks and functions at every call, unrolls their loops and turns an
 array comparison into one nested expression, so the bench would otherwise
 take minutes to compile.
+
+Surviving mutants
+-----------------
+
+The sign-off command's mutant check passes with 27 of 30 mutants caught over
+all modules and 18 of 20 in control logic (at commit f1434b2). Five mutants
+survive. No test that the bench can run has been found for them yet, and
+each stays listed here until one is.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why the bench does not see it
+   * - ``u_delay.u_hard``: reset of ``read_pending`` stuck off
+     - After a core reset the wrapper captures one more read word, which no
+       later beat uses.
+   * - ``u_updater``: ``step_due`` inverted for ``load_vector``
+     - The vector index then follows the step counter every cycle, and it
+       holds the right value in each load cycle, which is the only cycle the
+       engines read it.
+   * - ``u_queue``: clock of entry 0's clock gate inverted
+     - The entry then loads half a cycle late, while its inputs are still
+       stable, which a simulation without delays can't show.
+   * - ``u_chien7``: ``count_last`` stuck at 1
+     - The published root count then follows the running total, which holds
+       the final value in the cycle in which winner select reads it.
+   * - ``u_chien3``: ``last_beat`` inverted for the pass degree
+     - The degree copy is then loaded in every other cycle, and it holds the
+       same value when it is published.
