@@ -217,13 +217,15 @@ proc place_pin_row {names edge from to} {
   set step [expr {($to - $from) / max(1, [llength $names] - 1)}]
   set position $from
   foreach name $names {
+    # Lay each pin along its layer's direction, or the router finds no
+    # access to it: M4 runs west to east, M5 south to north
     switch $edge {
-      west {set location [list 0 [at_y $position]]; set layer M4}
-      east {set location [list [expr {$x1 + $core_margin}] [at_y $position]]; set layer M4}
-      south {set location [list [at_x $position] 0]; set layer M5}
-      north {set location [list [at_x $position] [expr {$y1 + $core_margin}]]; set layer M5}
+      west {set location [list 0 [at_y $position]]; set layer M4; set size {0.4 0.024}}
+      east {set location [list [expr {$x1 + $core_margin}] [at_y $position]]; set layer M4; set size {0.4 0.024}}
+      south {set location [list [at_x $position] 0]; set layer M5; set size {0.024 0.4}}
+      north {set location [list [at_x $position] [expr {$y1 + $core_margin}]]; set layer M5; set size {0.024 0.4}}
     }
-    place_pin -pin_name $name -layer $layer -location $location -pin_size {0.024 0.4} -force_to_die_boundary
+    place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary
     set position [expr {$position + $step}]
   }
 }
