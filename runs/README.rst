@@ -94,6 +94,15 @@ so the overflow and DRC columns are empty.
      -
      - 9,436
 
+   * - :doc:`012_pin_shapes`
+     - placement
+     - 0.8
+     - 0
+     - 5.0
+     -
+     -
+     - 9,437
+
 Runs 003 to 008 timed a netlist in which ABC had lost inversions, as run 010
 found. Their figures describe that netlist, not the RTL, and run 011 repeats
 placement on the fixed one.

@@ -10,7 +10,7 @@ demapper, accepts one codeword every 64 cycles (35.9 Gb/s) and returns it
 
 ![Placed barcoo_rsd](doc/images/barcoo_rsd_placed.png)
 
-The picture shows the placed block of run 011 (163 x 102 um): the three
+The picture shows the placed block of run 011 at f1434b2 (163 x 102 um): the three
 32x46 store SRAMs at mid width, the two delay-buffer SRAMs in the north-east
 corner, and the unit regions of the floorplan.
 
@@ -23,18 +23,18 @@ what has been measured and where.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Throughput | one codeword per 64 cycles | 64 cycles in the sustained run | `signoff run --only lock,design,bench,mutants` at f1434b2 (CI), figure `bench_cycles_per_codeword` |
+| Throughput | one codeword per 64 cycles | 64 cycles in the sustained run | `signoff run --only lock,design,bench,coverage,mutants` in CI at ddcfa2b, figure `bench_cycles_per_codeword` |
 | Latency | constant, at most 240 cycles | 224 cycles in every run of every codeword | same run, `bench_min_latency_cycles` = `bench_max_latency_cycles` = 224 |
-| Core clock setup at SS, 889 ps, 5% OCV, 27 ps | slack >= 0 at sign-off | +4.2 ps after placement, ideal clocks (estimate: no tree, no parasitics) | run 011, commit f1434b2 |
-| Hold at FF, 8 ps | slack >= 0 at sign-off | +4.2 ps after placement, ideal clocks | run 011 |
-| Placed cells | about 47,000 (estimate) | 57,562 standard cells (57,081 after synthesis), `NUM_ENGINES` = 2 | run 011 |
-| Outline and utilization | 1.6:1, 54% at the start | 162.9 x 101.8 um, 54.0% at the floorplan, 55% after placement | run 011 |
-| SLVT share | at most 25% of cells | 16.6% | run 011, `make check_slvt` |
+| Core clock setup at SS, 889 ps, 5% OCV, 27 ps | slack >= 0 at sign-off | +0.8 ps after placement, ideal clocks (estimate: no tree, no parasitics) | run 012, CI at ddcfa2b |
+| Hold at FF, 8 ps | slack >= 0 at sign-off | +5.0 ps after placement, ideal clocks | run 012 |
+| Placed cells | about 47,000 (estimate) | 57,551 standard cells (57,081 after synthesis), `NUM_ENGINES` = 2 | run 012 |
+| Outline and utilization | 1.6:1, 54% at the start | 162.9 x 101.8 um, 54.0% at the floorplan, 55% after placement | run 012 |
+| SLVT share | at most 25% of cells | 16.6% | run 012, `make check_slvt` |
 | Scan | 12 chains | 12 chains of 517 to 518 flops, shifted in simulation on a development database | `runs/scan_chains.rst` |
-| Mutants | 85% of 30, 70% of 20 | 27 of 30, 18 of 20 | function run at de99c40 |
+| Mutants | 85% of 30, 70% of 20 | 27 of 30, 18 of 20 | CI at ddcfa2b |
 | Gate simulation | every run on both netlists | every run passes on the synthesized netlist from four starts; no final netlist yet | `signoff run --only gatesim` at f1434b2 (run 010) |
-| Four-state simulation | no unknown control output after reset | passes on the RTL and on the synthesized netlist | CI at f1434b2 |
-| Early sign-off (constraints, taps) | pass | SIGNOFF PARTIAL, all judged items pass | CI at f1434b2 |
+| Four-state simulation | no unknown control output after reset | passes on the RTL and on the synthesized netlist | CI at ddcfa2b |
+| Early sign-off (constraints, taps) | pass | SIGNOFF PARTIAL, all judged items pass | CI at ddcfa2b |
 | Routing, antennas, DRC, LVS | clean | not run | |
 | Sign-off timing with parasitics, both modes | slack >= 0 | not run | |
 | Static IR drop | 3% per rail | not run | |
@@ -67,6 +67,8 @@ Open:
 
 - the unit regions guide placement only loosely: the placer moves most
   units out of their regions (run 011);
+- the core reset into the output stage has only 0.8 ps at placement
+  (run 012);
 - scan stitching is written and simulated on a development database, but it
   is not yet in the flow's make rules;
 - clock tree synthesis, routing, filler and GDS are being written and are not
