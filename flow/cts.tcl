@@ -26,22 +26,22 @@ set block [ord::get_db_block]
 set srams {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
-  set iterm [$inst findITerm $sram_clock_pin]
-  dict set srams [$inst getName] [$iterm getNet]
-  $iterm disconnect
+  [$inst findITerm $sram_clock_pin] disconnect
+  lappend srams $inst
 }
-puts "Took [dict size $srams] SRAM clock pins off the tree"
+puts "Took [llength $srams] SRAM clock pins off the tree"
 
-# Build both trees. The builder starts each H-tree at the centre of its
-# sinks and buffers the trunk from the clock pin to it; the clock gates
-# are sinks of the upper tree and get a tree of their own below.
+# Build both trees. The builder roots each H-tree at the centre of its
+# sinks, so the trunk runs from the clock pin to the middle of the core.
+# It gives the clock gates a tree of their own, balanced against the
+# register tree, and builds a tree below each gate.
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size $sink_cluster_size \
   -sink_clustering_max_diameter $sink_cluster_diameter \
   -apply_ndr none -repair_clock_nets
 estimate_parasitics -placement
 
-# Clock buffers of the ungated tree below a port, by net, leaves first
+# Leaf nets of the tree below a port, down to the clock gates
 proc tree_leaves {port} {
   global block
   set leaves {}
@@ -81,15 +81,14 @@ proc driver_of {net} {
   return NULL
 }
 
-# Hang each SRAM clock pin on the nearest leaf net of the ungated core tree
+# Find the nearest leaf net of the ungated core tree to each SRAM clock pin
 lassign $tree_clocks core_clock core_port
 set leaves [tree_leaves $core_port]
 if {![llength $leaves]} {
   flow_fail "no leaf nets below $core_port"
 }
-foreach net $leaves { if {[driver_of $net] eq "NULL"} { puts "DEBUG [$net getName] [lmap i [$net getITerms] {[[$i getInst] getMaster] getName}]" } }
-dict for {name old_net} $srams {
-  set iterm [[$block findInst $name] findITerm $sram_clock_pin]
+foreach inst $srams {
+  set iterm [$inst findITerm $sram_clock_pin]
   lassign [$iterm getAvgXY] found pin_x pin_y
   set best ""
   set best_distance 1e12
@@ -101,22 +100,74 @@ dict for {name old_net} $srams {
       set best_distance $distance
     }
   }
-  $iterm connect $best
-  puts [format "SRAM %-26s on %-24s %6.1f um from its leaf buffer" $name [$best getName] [expr {$best_distance / 1000.0}]]
+  dict set nearest $inst $best
+  puts [format "SRAM %-26s next to %-24s %6.1f um from its leaf buffer" [$inst getName] [$best getName] [expr {$best_distance / 1000.0}]]
 }
+
+proc sram_offset {inst} {
+  global core_clock sram_clock_pin slow_corner register_mean
+  set pin [get_pins -of_objects [get_cells [$inst getName]] -filter "name == $sram_clock_pin"]
+  expr {[mean_latency [register_latencies $core_clock $pin] $slow_corner] - $register_mean}
+}
+
+# Give each SRAM a clock buffer of its own, fed from the net that drives
+# its leaf buffer, and move the feed up the tree while that brings a late
+# SRAM nearer the register mean. The macros need about 50 ps of hold on
+# their inputs, so a late clock costs hold buffers on every data pin, and
+# the SRAM's own pin load on a branch net would delay every leaf below it.
+set register_mean [mean_latency [register_latencies $core_clock [clock_sinks $core_clock]] $slow_corner]
+set buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
+foreach inst $srams {
+  set iterm [$inst findITerm $sram_clock_pin]
+  set feed [[[driver_of [dict get $nearest $inst]] findITerm A] getNet]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set name [string map {/ _} [$inst getName]]
+  set buffer [odb::dbInst_create $block $buffer_master clkbuf_$name]
+  set net [odb::dbNet_create $block clknet_$name]
+  $net setSigType CLOCK
+  $iterm connect $net
+  [$buffer findITerm Y] connect $net
+  [$buffer findITerm A] connect $feed
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  estimate_parasitics -placement
+  set offset [sram_offset $inst]
+  while {$offset > $balance_tolerance} {
+    set driver [driver_of $feed]
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} break
+    set upper [[$driver findITerm A] getNet]
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $upper
+    estimate_parasitics -placement
+    set upper_offset [sram_offset $inst]
+    if {abs($upper_offset) >= abs($offset)} {
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm A] connect $feed
+      estimate_parasitics -placement
+      break
+    }
+    set feed $upper
+    set offset $upper_offset
+  }
+  puts [format "SRAM %-26s fed from %-24s %+6.1f ps from the register mean at %s" [$inst getName] \
+    [$feed getName] $offset $slow_corner]
+}
+global_connect
 estimate_parasitics -placement
 
 # Delay the AXI tree at its root until its registers in the register block
 # are clocked with the core registers that they exchange data with. The
-# chain sits at the AXI clock pin.
+# chain sits in the core next to the AXI clock pin.
 lassign $tree_clocks - - axi_clock axi_port
 lassign [crossing_registers $axi_clock $core_clock] axi_pins core_pins
 if {![llength $axi_pins]} {
   flow_fail "no $axi_clock register of $crossing_unit exchanges data with $core_clock"
 }
 set core_mean [mean_latency [register_latencies $core_clock $core_pins] $slow_corner]
-set axi_bterm [$block findBTerm $axi_port]
-lassign [$axi_bterm getFirstPinLocation] found pin_x pin_y
+lassign [[$block findBTerm $axi_port] getFirstPinLocation] found pin_x pin_y
+set core [$block getCoreArea]
+set chain_x [expr {min(max($pin_x, [$core xMin]), [$core xMax]) / 1000.0}]
+set chain_y [expr {min(max($pin_y, [$core yMin]), [$core yMax]) / 1000.0}]
 set added 0
 while 1 {
   set axi_mean [mean_latency [register_latencies $axi_clock $axi_pins] $slow_corner]
@@ -126,8 +177,7 @@ while 1 {
   if {$added == $balance_limit} {
     flow_fail "the $axi_clock tree is still [expr {$core_mean - $axi_mean}] ps early after $added buffers"
   }
-  insert_buffer -buffer_cell $balance_buffer -net $axi_port \
-    -location [list [expr {$pin_x / 1000.0}] [expr {$pin_y / 1000.0 + 2.0}]] \
+  insert_buffer -buffer_cell $balance_buffer -net $axi_port -location [list $chain_x $chain_y] \
     -buffer_name clkbal_$added -net_name clkbal_net_$added
   estimate_parasitics -placement
   incr added
@@ -145,14 +195,14 @@ set ::clock_tree_built 1
 read_constraints
 report_stage_timing 6_1_tree
 
-# Repair setup at both corners and hold at the fast one
+# Repair setup and hold at both corners
 repair_timing -setup -setup_margin $cts_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $cts_hold_margin
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 report_stage_timing 6_1_cts
-report_failing_paths 6_1_cts 2000
+report_worst_paths 6_1_cts 2000 0
 report_vt_share
 report_design_area
 write_stage 6_1_cts

@@ -15,11 +15,11 @@ set ::clock_tree_built 1
 read_constraints
 set block [ord::get_db_block]
 
-# Route signals on M2 to M7 and clocks from M4 up; M8 and M9 hold the
-# supply mesh alone
+# Route signals on M2 to M7 and clocks from M4 up, and leave M8 and M9 to
+# the supply mesh
 set_routing_layers -signal M2-$max_routing_layer -clock $clock_layers
 
-# Give the clock nets above the leaves double width and spacing
+# Give the clock nets above the leaves the clock rule
 create_ndr -name clock_double {*}$clock_ndr
 set ndr [$block findNonDefaultRule clock_double]
 set ndr_nets 0
@@ -39,7 +39,8 @@ foreach net [$block getNets] {
 }
 puts "Clock nets with the double rule: $ndr_nets"
 
-# Route globally, and stop on any overflow
+# Route globally with a bounded number of passes against congestion, and
+# stop on any overflow that they leave
 set_global_routing_layer_adjustment M2-$max_routing_layer 0.25
 tee -quiet -variable route_log {
   global_route -congestion_iterations 50 -congestion_report_file $build_dir/6_2_congestion.rpt -allow_congestion -verbose
@@ -55,7 +56,9 @@ puts "Global route overflow: 0"
 write_guides $build_dir/6_2_route.guide
 
 # Repair with wire parasitics from the global route, rerouting only the
-# nets that repair touched
+# nets that repair touched. The incremental route prints no congestion
+# figures, and whatever it leaves shows up in detailed routing, which must
+# end clean.
 estimate_parasitics -global_routing
 report_stage_timing 6_2_global
 global_route -start_incremental
@@ -63,7 +66,7 @@ repair_design
 repair_timing -setup -setup_margin $cts_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $cts_hold_margin
 detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/6_2_congestion_repair.rpt
+global_route -end_incremental -congestion_report_file $build_dir/6_2_congestion.rpt
 estimate_parasitics -global_routing
 report_stage_timing 6_2_repair
 
@@ -74,13 +77,14 @@ detailed_route -output_drc $build_dir/6_2_route_drc.rpt -output_maze $build_dir/
 set violations [detailed_route_num_drvs]
 puts "Detailed route violations: $violations"
 
-# Check antennas; the kit's technology LEF has no antenna rules, so this
-# finds nothing unless the rules change
+# Check antennas. The kit's technology LEF has no antenna rules, so this
+# finds nothing unless the rules change.
 if {[check_antennas -report_file $build_dir/6_2_antennas.rpt]} {
   flow_fail "antenna violations, see $build_dir/6_2_antennas.rpt"
 }
 if {$violations > 0} {
-  flow_fail "$violations routing violations, see $build_dir/6_2_route_drc.rpt"
+  write_db $build_dir/6_2_route_failed.odb
+  flow_fail "$violations routing violations, see $build_dir/6_2_route_drc.rpt and 6_2_route_failed.odb"
 }
 report_design_area
 write_stage 6_2_route

@@ -103,9 +103,35 @@ so the overflow and DRC columns are empty.
      -
      - 9,437
 
+   * - :doc:`013_clock_tree`
+     - clock tree (on run 005 and 006)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - :doc:`014_routing`
+     - detailed route (on run 005)
+     -
+     -
+     -
+     - 0
+     - 0
+     -
+   * - :doc:`015_first_layout`
+     - GDS (on run 005)
+     - 25.6
+     - 0
+     - -1.5
+     - 0
+     - 0
+     -
+
 Runs 003 to 008 timed a netlist in which ABC had lost inversions, as run 010
 found. Their figures describe that netlist, not the RTL, and run 011 repeats
-placement on the fixed one.
+placement on the fixed one. Runs 013 to 015 took their placements from runs
+005 and 006, so their timing figures describe that netlist too.
 
 Areas are cells and macros. :doc:`007_floorplan_check` shows the floorplan
 check on the placed database and on a broken copy of it, and

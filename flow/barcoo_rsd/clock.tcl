@@ -14,12 +14,15 @@ set sink_cluster_size 24
 set sink_cluster_diameter 40
 
 # Route clock nets from M4 up, and the trunk and branch nets above the
-# leaves at double width and spacing
+# leaves at double spacing. M2 to M5 allow rectangles only, and a wider
+# wire breaks that where it meets a via, so only M6 and M7 are widened.
 set clock_layers M4-M7
-set clock_ndr {-width *2 -spacing *2}
+set clock_ndr {-width {M1:M5 *1 M6:M7 *2} -spacing {M1:M7 *2}}
 
-# Join the SRAM clock pins to the register tree after it is built
+# Join the SRAM clock pins to the register tree after it is built, each
+# through a buffer of its own
 set sram_clock_pin clk
+set sram_clock_buffer BUFx12_ASAP7_75t_L
 
 # Balance the AXI tree to the core tree at the register block, where the
 # two domains meet, with a chain of small buffers at the AXI root
@@ -30,7 +33,7 @@ set balance_limit 16
 
 # Repair after the tree
 set cts_setup_margin 0
-set cts_hold_margin 5
+set cts_hold_margin 10
 
 # Clock pins of the registers of a clock
 proc clock_sinks {clock} {

@@ -71,8 +71,11 @@ Open:
   (run 012);
 - scan stitching is written and simulated on a development database, but it
   is not yet in the flow's make rules;
-- clock tree synthesis, routing, filler and GDS are being written and are not
-  in the make rules;
+- the clock tree, routing, fill and GDS stages (`flow/cts.tcl`,
+  `flow/route.tcl`, `flow/finish.tcl`) took a development copy of an earlier
+  placement to a GDS with no routing violation (runs 013 to 015), but that
+  placement held the wrong netlist of run 010, and the stages are not yet in
+  the make rules;
 - the whole sign-off run, power and IR drop, DRC and LVS;
 - the one-engine variant of `NUM_ENGINES` is not built;
 - RTL freeze has not been declared.
