@@ -111,10 +111,11 @@ proc sram_offset {inst} {
 }
 
 # Give each SRAM a clock buffer of its own, fed from the net that drives
-# its leaf buffer, and move the feed up the tree while that brings a late
-# SRAM nearer the register mean. The macros need about 50 ps of hold on
-# their inputs, so a late clock costs hold buffers on every data pin, and
-# the SRAM's own pin load on a branch net would delay every leaf below it.
+# its leaf buffer, and move the feed up the tree while that brings the SRAM
+# nearer its lead on the registers. The macros need about 50 ps of hold on
+# their inputs, so a clock at or after the register mean costs hold buffers
+# on every data pin. The SRAM pin's own load on a branch net would delay
+# every leaf below it.
 set register_mean [mean_latency [register_latencies $core_clock [clock_sinks $core_clock]] $slow_corner]
 set buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
 foreach inst $srams {
@@ -132,7 +133,7 @@ foreach inst $srams {
   $buffer setPlacementStatus PLACED
   estimate_parasitics -placement
   set offset [sram_offset $inst]
-  while {$offset > $balance_tolerance} {
+  while 1 {
     set driver [driver_of $feed]
     if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} break
     set upper [[$driver findITerm A] getNet]
@@ -140,7 +141,7 @@ foreach inst $srams {
     [$buffer findITerm A] connect $upper
     estimate_parasitics -placement
     set upper_offset [sram_offset $inst]
-    if {abs($upper_offset) >= abs($offset)} {
+    if {abs($upper_offset + $sram_clock_lead) >= abs($offset + $sram_clock_lead)} {
       [$buffer findITerm A] disconnect
       [$buffer findITerm A] connect $feed
       estimate_parasitics -placement

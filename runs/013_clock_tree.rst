@@ -1,12 +1,13 @@
 Clock tree, SRAM clock pins and the AXI tree
 ============================================
 
-The clock tree stage (``flow/cts.tcl`` with the plan in
-``flow/barcoo_rsd/clock.tcl``) ran on two placed databases: the placement of
-run 005 (run A below) and the duplicated placement of run 006 (run B). Both
-had the stream pins re-placed by hand first, see run 014. Figures are from
-the flow's constraints with propagated clocks, placement parasitics at the
-tree stage and extracted wires in the last table.
+The clock tree stage (``flow/cts.tcl``, with the plan in
+``flow/barcoo_rsd/clock.tcl``) ran four times. Run A started from the
+placement of run 005, runs B to D from the duplicated placement of run 006.
+All four had the stream pins laid along M4 by hand first, as the floorplan
+now does (run 012). Figures come from the flow's constraints with
+propagated clocks, with placement parasitics at the tree stage and extracted
+wires where the table says so.
 
 The placed databases of runs 005 and 006 hold the netlist in which ABC had
 lost inversions (run 010, ABC without an inverter). The timing figures of
@@ -20,54 +21,78 @@ Tree
 ``clock_tree_synthesis`` builds an H-tree of ``BUFx12`` cells for each clock,
 rooted at the centre of its sinks. For ``core_clk`` the trunk is the wire
 from the pin at the north edge's centre (83.6, 105.9) down to two root
-buffers at (86.8, 52.4) and (99.0, 59.1). The builder split the core clock
-itself, with the 14 clock gates on one tree and the 5,096 registers on
-another, and balanced the two with 4 delay buffers::
+buffers near (86.8, 52.4) and (99.0, 59.1). The builder splits the core
+clock, with the 14 clock gates on one tree and the 5,096 registers on
+another, and balances the two with delay buffers::
 
    [INFO CTS-0011]  Clock net "clk" for macros has 14 sinks.
    [INFO CTS-0011]  Clock net "clk_regs" for registers has 5096 sinks.
    [INFO CTS-0018]     Created 240 clock buffers.
    [INFO CTS-0017]     Max level of the clock tree: 4.
 
-The SRAM clock pins are taken off the net before the tree is built and hung
-on it afterwards, so that the builder gives them no macro tree of their own.
+The SRAM clock pins are taken off the net before the tree is built, so
+that the builder gives them no macro tree of their own, and joined to the
+register tree afterwards.
 
 SRAM clock pins
 ---------------
 
-In run A each SRAM went on the nearest leaf net of the register tree. That
-clocked every SRAM 15 to 23 ps after the register mean at SS (extracted),
-and the SRAM data pins, which need about 50 ps of hold, started the hold
-repair at -39 ps::
-
-   u_store/u_sram2/u_macro/wd_in[34] (fakeram_32x46)  227.10  187.94  -39.17 (VIOLATED)
-   [INFO RSZ-0046] Found 522 endpoints with hold violations.
-   [INFO RSZ-0032] Inserted 1315 hold buffers.
-
-In run B an SRAM that comes out later than the register mean by more than
-10 ps is moved up to the net that drives its leaf buffer, where that brings
-it nearer the mean. All five moved, and came out 4 to 17 ps ahead of the
-mean at the placement estimate. The worst SRAM hold slack before repair
-rose to -24 ps, and hold repair needed far fewer buffers:
+The fakerams need about 50 ps of hold on their inputs, so where an SRAM is
+clocked relative to the registers that write it decides most of the hold
+repair. Four ways of joining the pins were tried:
 
 .. list-table::
    :header-rows: 1
 
    * - Run
+     - SRAM clock pin on
      - SRAM offset from the register mean at SS (ps)
-     - Hold endpoints before repair
-     - Hold buffers
-   * - A, nearest leaf
+     - Hold margin (ps)
+     - Hold buffers added
+     - of them at SRAM pins
+     - Setup WNS at SS after repair (ps)
+   * - A
+     - the nearest leaf net
      - +15 to +23 (extracted)
-     - 522
-     - 1,315
-   * - B, moved up where nearer
-     - -17 to -4 (placement estimate)
-     - 490
-     - 86
+     - 5
+     - 1,313
+     - 454
+     - 4.6
+   * - B
+     - the net above that leaf
+     - -17 to -4
+     - 5
+     - 1,151
+     - 189
+     - 4.2
+   * - C
+     - a buffer of its own on the net above the leaf
+     - +5 to +17
+     - 10
+     - 1,779
+     - 439
+     - 13.6
+   * - D
+     - a buffer of its own, fed from the level where it leads the registers by nearest 25 ps
+     - -39 to -31
+     - 10
+     - 910
+     - 16
+     - 17.6
 
-The placements of the two runs differ a little (run B has the duplicated
-registers), so part of the difference may come from there.
+Hold buffers are counted by name in the database, against the 633 (run A)
+and 581 (runs B to D) that placement had left. The repair's own message
+undercounted run B::
+
+   [INFO RSZ-0032] Inserted 86 hold buffers.
+
+In run B the SRAM pins, 25 fF each, hung straight on branch nets and
+delayed every leaf below them, which doubled the core tree's skew after
+routing (73.9 ps at SS, against 36.6 in run A and 40.3 in run D). Run D gives each SRAM a ``BUFx12`` of
+its own and moves its feed up the tree while that brings the SRAM nearer a
+lead of 25 ps on the register mean, which here is one level above the leaf
+buffers. That removed almost every hold buffer at the SRAM pins and left the
+register tree alone, so the flow keeps it.
 
 AXI tree
 --------
@@ -75,8 +100,8 @@ AXI tree
 The AXI tree has 61 sinks and came out 124 ps ahead of the core tree at the
 registers where the two meet: the 40 ``axi_clk`` registers of ``u_regs``
 that exchange data with ``core_clk`` registers, and the 163 ``core_clk``
-registers at the other end of those paths. A chain of ``BUFx2`` cells at
-the AXI root closes the gap, one buffer at a time, down to 10 ps::
+registers at the other end of those paths. A chain of ``BUFx2`` cells at the
+AXI root closes the gap, one buffer at a time, to within 10 ps::
 
    At SS, 40 axi_clk registers 130.0 ps, 163 core_clk registers 253.6 ps
    At SS, 40 axi_clk registers 162.8 ps, 163 core_clk registers 253.6 ps
@@ -84,65 +109,95 @@ the AXI root closes the gap, one buffer at a time, down to 10 ps::
    At SS, 40 axi_clk registers 249.9 ps, 163 core_clk registers 253.6 ps
    Added 6 buffers at the axi_clk root
 
-The placement estimate of the core tree is 27 ps higher than the extracted
+The placement estimate of the core tree is about 27 ps above the extracted
 one, while the chain is mostly cell delay, so after routing the AXI tree is
-14 ps late at SS and on time at FF. The constraints add 20 ps of
+7 to 14 ps late at SS and within 5 ps at FF. The constraints add 20 ps of
 uncertainty between the two clocks for the skew at the block's pins, and
-these 14 ps come on top of it.
+these come on top of it.
 
-Extracted tree (run A)
-----------------------
+Extracted tree
+--------------
 
-From ``scripts/clock_report.tcl`` on the final database, midway between the
-early and late arrival:
+From ``scripts/clock_report.tcl`` on the final databases, midway between the
+early and late arrival, with the SRAMs left out of the sinks:
 
 .. list-table::
    :header-rows: 1
 
-   * - Clock
+   * - Run
+     - Clock
      - Corner
      - Sinks
      - Min (ps)
      - Mean (ps)
      - Max (ps)
      - Skew (ps)
-   * - ``core_clk``
+   * - A
+     - ``core_clk``
      - SS
-     - 6,153
+     - 6,148
      - 205.0
      - 221.6
-     - 244.4
-     - 39.5
-   * - ``core_clk``
+     - 241.6
+     - 36.6
+   * - A
+     - ``core_clk``
      - FF
-     - 6,153
+     - 6,148
      - 120.5
      - 133.1
      - 150.8
      - 30.3
-   * - ``axi_clk``
+   * - B
+     - ``core_clk``
+     - SS
+     - 6,157
+     - 198.2
+     - 225.6
+     - 272.1
+     - 73.9
+   * - D
+     - ``core_clk``
+     - SS
+     - 6,157
+     - 199.5
+     - 223.3
+     - 239.8
+     - 40.3
+   * - D
+     - ``core_clk``
+     - FF
+     - 6,157
+     - 117.3
+     - 133.8
+     - 146.9
+     - 29.6
+   * - D
+     - ``axi_clk``
      - SS
      - 61
-     - 238.5
-     - 240.0
-     - 248.4
-     - 9.9
-   * - ``axi_clk``
+     - 238.1
+     - 239.4
+     - 247.0
+     - 9.0
+   * - D
+     - ``axi_clk``
      - FF
      - 61
-     - 134.7
-     - 136.1
-     - 140.4
-     - 5.7
+     - 134.4
+     - 135.7
+     - 139.6
+     - 5.2
 
-At the crossing registers the AXI mean is 14.0 ps after the core mean at SS
-and 1.2 ps before it at FF, and the worst pair is 30.3 ps apart at SS.
+In run D the SRAMs are clocked 33 to 38 ps ahead of the register mean at SS
+and 19 to 23 ps at FF. At the crossing registers the AXI mean is 7.0 ps
+after the core mean at SS and 4.8 ps before it at FF, and the worst pair is
+25.9 ps apart.
 
-The first reading of the same database gave a core mean of 161.8 ps. The
-report had extracted the wires once, and one extraction annotates a single
-corner, so the tree was timed partly without wires. The report and the
-final stage now write the extraction out and read it back at each corner,
-which gave the figures above.
+The first reading of run A gave a core mean of 161.8 ps. The report had
+extracted the wires once, and one extraction annotates a single corner, so
+the tree was timed partly without wires. The report and the final stage now
+write the extraction out and read it back at each corner.
 
 Report on a bad input
 ---------------------
@@ -158,7 +213,6 @@ tree. On the placed database, before the tree::
 Not checked
 -----------
 
-The SRAM offsets of run B have not been measured on extracted wires yet.
-The tree's clock-pin slew against sign-off's 60 ps at TT was not reported.
+Run C was not routed. Runs A, B and D were routed and finished (run 015). The clock-pin slew against sign-off's 60 ps at TT was not reported.
 The SRAM Liberty is typical only, so the SRAM hold and offset figures are
 estimates.

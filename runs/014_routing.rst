@@ -21,8 +21,8 @@ the north and south pins on M5, which runs vertically, but on M4, which
 runs horizontally, it gives a pin 0.024 um long across 0.4 um of tracks,
 which no M4 wire can enter. Pins placed again on a copy of the database
 with ``-pin_size {0.4 0.024}`` at the same centres, which lie on M4 tracks,
-routed without a violation. The floorplan needs the same change for its
-west and east pins, and every run below used such a copy.
+routed without a violation. Every routed run used such a copy, and the
+floorplan now lays the west and east pins that way (run 012).
 
 Clock rule on rectangle-only layers
 -----------------------------------

@@ -1,11 +1,12 @@
 First complete layout
 =====================
 
-This is the first run from a placed database to GDS: the tree of run 013,
+These are the first runs from a placed database to GDS: the tree of run 013,
 the routing of run 014, then fill, the final database, DEF, netlist and
 GDS (``flow/finish.tcl``), and timing with extracted wires. Run A started
-from the placement of run 005, run B from the duplicated placement of run
-006. Both had the stream pins re-placed by hand (run 014).
+from the placement of run 005, runs B and D from the duplicated placement of
+run 006, with the SRAM clocking of run 013. All had the stream pins laid
+along M4 by hand (run 014).
 
 Fill
 ----
@@ -73,10 +74,38 @@ so the stage now writes the SPEF and reads it back at each corner:
      - 137.3
      - 7.2
      - -1.5
+   * - B
+     - global route, after repair
+     - 1.7
+     - 0
+     - 154.6
+     - 21.8
+     - 9.9
+   * - B
+     - final
+     - -2.4
+     - -8.2
+     - 152.9
+     - 24.5
+     - 1.3
+   * - D
+     - global route, after repair
+     - 0.4
+     - 0
+     - 134.2
+     - 22.4
+     - 10.0
+   * - D
+     - final
+     - 23.1
+     - 0
+     - 148.8
+     - 22.9
+     - 6.2
 
-Setup is met at both corners, and the worst endpoints at SS are the AXI read
-data and the core-domain counters of ``u_regs``, with 25.6 and 28.0 ps to
-spare. Three endpoints miss hold at FF:
+In run A setup is met at both corners, and the worst endpoints at SS are
+the AXI read data and the core-domain counters of ``u_regs``, with 25.6 and
+28.0 ps to spare. Three endpoints miss hold at FF:
 
 .. list-table::
    :header-rows: 1
@@ -90,27 +119,54 @@ spare. Three endpoints miss hold at FF:
    * - ``u_store/u_sram2/u_macro/addr_in[1]``
      - -0.21
 
-Repair after the tree and after global routing aims for 5 ps of hold, and
+Repair after the tree and after global routing aimed for 5 ps of hold, and
 the extracted wires took up to 6.5 ps of that. The hold margin of both
-repairs is now 10 ps.
+repairs is now 10 ps, which left 6.2 ps at FF in run D.
+
+In run B four paths from ``rst_n`` into ``u_output/out_data`` missed setup
+at SS by up to 2.4 ps, with 10 levels of logic against the port's 445 ps
+budget::
+
+     -2.4    10  rst_n                                                u_output/out_data[10]$_SDFF_PN0_/D
+
+Run D meets setup and hold at both corners, with 23.1 ps of setup at SS and
+6.2 ps of hold at FF. Its setup repair still aims for 0 ps, so the reset
+path into the output stage has no margin of its own before extraction.
+
+Duplicated nets in the SPEF
+---------------------------
+
+Reading the SPEF back in runs B and D gave 1,001 warnings on nine nets of
+the duplicated engine registers::
+
+   [WARNING STA-1652] build/backend/run2/6_final.spef line 205995, pin u_engine1/delta\[0\]\[7\]$_DFF_P__copy2:455 not found.
+
+Register duplication gives each copy and its output net the same name
+(``u_engine0/delta[0][7]$_DFF_P__copy1``), so the SPEF reader takes the
+net's inner nodes for pins of the instance. Those nets, which carry the
+engines' broadcast, are therefore timed with part of their wire missing,
+and their slack is optimistic. Naming the copies' nets apart from their
+instances in the duplication stage will mend it.
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure (run A)
+   * - Figure (run A, run D)
      - Value
    * - standard cells before fill (taps aside)
-     - 53,830
+     - 53,830 and 53,293
    * - SLVT share
-     - 16.1%
+     - 16.1% and 16.6%
    * - design area
-     - 9,346 um2, 56%
+     - 9,346 and 9,245 um2, 56%
    * - die
      - 167.24 x 106.11 um
+   * - detailed route violations, passes
+     - 0 after 5 passes, 0 after 5 passes
    * - run time, tree / routing / final
-     - 4 / 42 / 3 minutes on 8 threads
+     - 4 / 42 / 3 and 9 / 40 / 2 minutes on 8 threads
    * - peak memory, tree / routing / final
-     - 1.2 / 9.8 / 1.7 GB
+     - 1.2 / 9.8 / 1.7 and 1.3 / 9.9 / 1.7 GB
 
 Not checked
 -----------

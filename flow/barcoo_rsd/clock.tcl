@@ -20,9 +20,10 @@ set clock_layers M4-M7
 set clock_ndr {-width {M1:M5 *1 M6:M7 *2} -spacing {M1:M7 *2}}
 
 # Join the SRAM clock pins to the register tree after it is built, each
-# through a buffer of its own
+# through a buffer of its own, and clock them ahead of the registers
 set sram_clock_pin clk
 set sram_clock_buffer BUFx12_ASAP7_75t_L
+set sram_clock_lead 25
 
 # Balance the AXI tree to the core tree at the register block, where the
 # two domains meet, with a chain of small buffers at the AXI root
@@ -35,9 +36,16 @@ set balance_limit 16
 set cts_setup_margin 0
 set cts_hold_margin 10
 
-# Clock pins of the registers of a clock
+# Clock pins of the registers of a clock, SRAMs left out
 proc clock_sinks {clock} {
-  all_registers -clock $clock -edge_triggered -clock_pins
+  global macros
+  set sinks {}
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    if {[get_property [$pin instance] ref_name] ni $macros} {
+      lappend sinks $pin
+    }
+  }
+  return $sinks
 }
 
 # Clock latency of register clock pins at each corner, in ps, midway
