@@ -11,7 +11,7 @@ TB_BUILD := build/tb_make
 
 include flow/flow.mk
 
-.PHONY: test model cases unit fourstate fourstate_netlist check_slvt bench function early signoff
+.PHONY: test model cases unit fourstate fourstate_netlist check_slvt bench function early signoff clock_report scan_shift
 
 # Run everything that CI runs
 test:
@@ -67,6 +67,15 @@ function:
 early: $(B)/4_place.odb
 	signoff run $(CONFIG) --early $(B)/4_place.odb
 
-# Run the whole sign-off
-signoff:
-	signoff run $(CONFIG)
+# Build the block to GDS, run the whole sign-off command and the project's
+# own checks on the final layout
+signoff: $(B)/1_synth.v $(B)/6_final.odb
+	scripts/signoff_steps.sh
+
+# Report clock skew and insertion delay of the final layout
+clock_report: $(B)/6_final.odb
+	CLOCK_DB=$(B)/6_final.odb $(OPENROAD) -no_splash -no_init -exit scripts/clock_report.tcl
+
+# Shift through every scan chain of the final netlist
+scan_shift: $(B)/6_final.odb
+	scripts/scan_shift/scan_shift.sh $(B)/6_final.v $(B)/scan_chains.txt

@@ -121,7 +121,9 @@ dict for {register bits} $groups {
       foreach pin {D CLK SE SI} {
         [$clone findITerm $pin] connect [[$inst findITerm $pin] getNet]
       }
-      set net [odb::dbNet_create $block [$inst getName]_copy$index]
+      # Name the net apart from the copy, since a SPEF reader takes the
+      # inner nodes of a net that shares an instance's name for its pins
+      set net [odb::dbNet_create $block [$inst getName]_copy${index}_q]
       [$clone findITerm QN] connect $net
       foreach iterm $part {
         $iterm disconnect

@@ -8,11 +8,13 @@ YOSYS ?= yosys
 OPENROAD ?= openroad
 B := build/barcoo_rsd
 RTL := $(sort $(wildcard rtl/*.sv))
-COMMON := flow/flow.mk flow/asap7.tcl flow/barcoo_rsd/config.tcl
+# The make rules themselves are left out of the stamps, so that a new rule
+# does not rerun every stage
+COMMON := flow/asap7.tcl flow/barcoo_rsd/config.tcl
 SCRIPTS := $(COMMON) flow/lib.tcl
 SDC := constraints/barcoo_rsd.func.sdc flow/barcoo_rsd/barcoo_rsd.sdc
 
-.PHONY: synth scan floorplan pdn place duplicate check_floorplan image FORCE
+.PHONY: synth scan floorplan pdn place duplicate stitch cts route final check_floorplan image FORCE
 
 synth: $(B)/1_synth.v
 scan: $(B)/1_scan.odb
@@ -20,6 +22,10 @@ floorplan: $(B)/2_floorplan.odb
 pdn: $(B)/3_pdn.odb
 place: $(B)/4_place.odb
 duplicate: $(B)/5_duplicate.odb
+stitch: $(B)/5_stitch.odb
+cts: $(B)/6_1_cts.odb
+route: $(B)/6_2_route.odb
+final: $(B)/6_final.odb
 
 # Rewrite a stage's stamp only when the content of its inputs changes, so
 # that a stage reruns on new content and never on a new date alone
@@ -66,6 +72,32 @@ $(B)/5_duplicate.stamp: $(B)/4_place.odb flow/duplicate.tcl $(SDC) $(SCRIPTS) FO
 $(B)/5_duplicate.odb: $(B)/5_duplicate.stamp
 	$(call openroad_stage,flow/duplicate.tcl,5_duplicate)
 
+# Scan chains by location, with the chain report and the netlist for the
+# shift simulation
+$(B)/5_stitch.stamp: $(B)/5_duplicate.odb flow/stitch.tcl flow/barcoo_rsd/scan.tcl $(SCRIPTS) FORCE
+	$(stamp)
+$(B)/5_stitch.odb: $(B)/5_stitch.stamp
+	$(call openroad_stage,flow/stitch.tcl,5_stitch)
+$(B)/5_stitch.v $(B)/scan_chains.txt: $(B)/5_stitch.odb
+
+$(B)/6_1_cts.stamp: $(B)/5_stitch.odb flow/cts.tcl flow/barcoo_rsd/clock.tcl $(SDC) $(SCRIPTS) FORCE
+	$(stamp)
+$(B)/6_1_cts.odb: $(B)/6_1_cts.stamp
+	$(call openroad_stage,flow/cts.tcl,6_1_cts)
+
+$(B)/6_2_route.stamp: $(B)/6_1_cts.odb flow/route.tcl flow/barcoo_rsd/clock.tcl $(SDC) $(SCRIPTS) FORCE
+	$(stamp)
+$(B)/6_2_route.odb: $(B)/6_2_route.stamp
+	$(call openroad_stage,flow/route.tcl,6_2_route)
+
+# Fill, the final database, DEF, netlist and GDS, and timing with
+# extracted wires
+$(B)/6_final.stamp: $(B)/6_2_route.odb flow/finish.tcl $(SDC) $(SCRIPTS) FORCE
+	$(stamp)
+$(B)/6_final.odb: $(B)/6_final.stamp
+	$(call openroad_stage,flow/finish.tcl,6_final)
+$(B)/6_final.gds $(B)/6_final.v $(B)/6_final.def: $(B)/6_final.odb
+
 check_floorplan: $(B)/4_place.odb
 	$(OPENROAD) -no_splash -no_init -exit scripts/check_floorplan.tcl 2>&1 | tee $(B)/logs/check_floorplan.log
 
@@ -74,3 +106,16 @@ doc/images/barcoo_rsd_placed.png: $(B)/5_duplicate.odb flow/image.tcl
 	@mkdir -p doc/images
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -no_init -gui -exit flow/image.tcl 2>&1 | tee $(B)/logs/image.log
 	convert $@ -colors 16 PNG8:$@
+
+# Hand-off views: the abstract with copies of the final netlist, parasitics,
+# layout and constraints, then the Liberty of each corner in a session of its
+# own, and a check of them all
+.PHONY: views
+views: $(B)/views/barcoo_rsd.lef
+$(B)/views.stamp: $(B)/6_final.odb constraints/barcoo_rsd.func.sdc constraints/barcoo_rsd.shift.sdc flow/views.tcl scripts/check_views.sh $(SCRIPTS) FORCE
+	$(stamp)
+$(B)/views/barcoo_rsd.lef: $(B)/views.stamp
+	VIEWS_STEP=abstract $(call openroad_stage,flow/views.tcl,views_abstract)
+	VIEWS_STEP=SS $(call openroad_stage,flow/views.tcl,views_SS)
+	VIEWS_STEP=FF $(call openroad_stage,flow/views.tcl,views_FF)
+	scripts/check_views.sh $(B)/views 2>&1 | tee $(B)/logs/check_views.log

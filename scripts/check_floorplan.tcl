@@ -209,14 +209,15 @@ foreach name {VDD VSS} {
 }
 item "supply pins" [expr {[dict keys $supply_layers] eq "M9"}] "VDD and VSS on [join [dict keys $supply_layers] {, }]"
 
-# Check that every flop is a scan flop
+# Check that every flop is a scan flop. The lockup latches that stitching
+# adds between the clock domains are not scan cells and are left out.
 set scan 0
 set plain {}
 foreach inst $cells {
   set master [[$inst getMaster] getName]
   if {[string match SDF* $master]} {
     incr scan
-  } elseif {[regexp {^(DFF|DHL|DLL|ASYNC)} $master]} {
+  } elseif {[regexp {^(DFF|DHL|DLL|ASYNC)} $master] && ![string match scan_lockup_* [$inst getName]]} {
     lappend plain [$inst getName]
   }
 }

@@ -32,8 +32,10 @@ set balance_buffer BUFx2_ASAP7_75t_L
 set balance_tolerance 10
 set balance_limit 16
 
-# Repair after the tree
-set cts_setup_margin 0
+# Repair after the tree. The setup margin covers the change from estimated
+# to extracted wires, which took up to 2.4 ps from the reset path into the
+# output stage in the first layouts.
+set cts_setup_margin 10
 set cts_hold_margin 10
 
 # Clock pins of the registers of a clock, SRAMs left out
