@@ -49,4 +49,49 @@ Hand-off views
 --------------
 
 ``make views`` writes the GDS, LEF, the netlist, Liberty at SS and FF, SPEF
-and the SDC of each mode under ``build/barcoo_rsd/views``.
+and the SDC of each mode under ``build/barcoo_rsd/views``, from the final
+database of the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``barcoo_rsd.gds``
+     - layout, with the SRAMs as empty cells
+   * - ``barcoo_rsd.lef``
+     - abstract with the signal pins on M4 (west and east edges) and M5
+       (north and south edges), ``VDD`` and ``VSS`` on the M9 straps, and
+       each layer obstructed over the whole block
+   * - ``barcoo_rsd.v``
+     - netlist, without fill and tap cells
+   * - ``barcoo_rsd.spef``
+     - parasitics extracted from the layout
+   * - ``barcoo_rsd_SS.lib``
+     - timing model ``barcoo_rsd_ss`` at SS (0.63 V, 100 C)
+   * - ``barcoo_rsd_FF.lib``
+     - timing model ``barcoo_rsd_ff`` at FF (0.77 V, 0 C)
+   * - ``barcoo_rsd.func.sdc``
+     - constraints of the functional mode
+   * - ``barcoo_rsd.shift.sdc``
+     - constraints of scan shift
+
+Each timing model comes from a session that loads its own corner alone, with
+the extracted parasitics and the functional constraints, so it times the
+functional mode and the scan ports have no arcs. The ports' driving cells and
+loads are left out while the model is written, because the model would
+otherwise count them into its arcs. Your own drivers and loads take their
+place. The models carry no OCV derate and no clock uncertainty, so the chip's
+own apply to them. Every arc counts from the clock pin and includes the
+block's clock insertion delay, which the ``clk`` and ``axi_aclk`` pins give
+as their clock tree paths.
+
+Both SDC files source the sign-off command's ``sdc.tcl``, which takes the
+port budgets from the mean clock arrival at the registers.
+
+``scripts/check_views.sh`` ends the rule. It fails when a view is missing or
+empty, when the abstract's pins differ from the netlist's ports or lie off
+their layers, when a model has no setup arc for ``in_valid`` or no arc to
+``out_valid``, or when the FF model's clock-to-output is not below the SS
+model's. It prints the setup and hold of ``in_valid`` and the clock-to-output
+of ``out_valid`` at each corner.
