@@ -27,7 +27,8 @@
       "+test=core_reset",
       "+test=axi_reset",
       "+test=axi",
-      "+test=modes"
+      "+test=modes",
+      "+test=scan_pulse"
     ]
   },
   "spec": "doc/spec.rst",

@@ -311,3 +311,7 @@ In scan shift, ``scan_en`` is high and the chip's clock controller drives
 ``clk`` and ``axi_aclk`` with one 200 MHz test clock. The twelve chains run
 from ``scan_in[n]`` to ``scan_out[n]``. Their lengths and order are in the
 flow's scan report.
+
+``scan_en`` is sampled only at rising edges of ``clk`` and ``axi_aclk``, by
+the scan flops and by the clock gates' enable latches. It must meet setup and
+hold at those edges, and between them it may change freely without effect.

@@ -26,7 +26,7 @@ alphabetical order) after the design package and the RTL:
      - the edge-by-edge model of the block, the output checks and the
        stimulus queues
    * - ``tb/barcoo_rsd_tb.sv``
-     - clocks, drivers and the eight runs
+     - clocks, drivers and the nine runs
 
 ::
 
@@ -36,7 +36,7 @@ alphabetical order) after the design package and the RTL:
 
 Run it from the project's root, because the ``vectors`` run reads
 ``tests/cases/``. ``+seed=N`` changes the random stimulus (default 1). The
-eight runs together take about 4 s of simulation on the RTL, and the build
+nine runs together take about 4 s of simulation on the RTL, and the build
 about a minute.
 
 The bench's timescale is 1 ns with 1 ps precision. ``+period_ns`` sets the
@@ -44,7 +44,8 @@ core clock, whose high phase is the period halved and rounded down to a whole
 picosecond (444 ps high and 445 ps low at 0.889 ns). ``axi_aclk`` toggles in
 the same time step as every rising edge of ``clk``, so its rising edges fall
 on every second core edge. Both resets are held low for the first eight core
-cycles. ``scan_en`` and ``scan_in`` stay at 0.
+cycles. ``scan_in`` stays at 0, and so does ``scan_en`` except in the
+``scan_pulse`` run.
 
 Runs
 ----
@@ -103,6 +104,11 @@ Runs
        modes, then a CONTROL write swept from three core edges before to
        three after a start
      - the mode each codeword is decoded in
+   * - ``+test=scan_pulse``
+     - ``scan_en`` high in every cycle from the middle of the high phase of
+       ``clk`` to the middle of its low phase, with 32 codewords back to back
+       (6 to 11 errors each) and CONTROL writes and reads alongside
+     - the same outputs as with ``scan_en`` low
 
 Every run that outputs codewords prints ``FIGURE latency_cycles N``, with N
 the latency that every codeword showed. A run fails if any codeword's
@@ -176,6 +182,15 @@ because the specification gives them no value there. The bench never sets
 BYPASS and HARD_ONLY at once, and never sends ``in_start`` with ``in_valid``
 low outside a slot, although the specification defines both cases.
 
+The specification only says that ``scan_en`` is low in functional mode. The
+``scan_pulse`` run assumes in addition that the block samples ``scan_en``
+only at rising clock edges, as it does every other input. The clock gates
+meet that rule, because each latches its enable while its clock is low and
+masks its output then, and a scan flip-flop looks at ``scan_en`` only at a
+rising edge of its clock. A pulse that crosses no rising edge therefore changes nothing in
+the RTL or in a netlist. The run fails when a gate's clock is inverted, which
+the functional runs can't show in a simulation without delays.
+
 Changing the bench
 ------------------
 
@@ -190,29 +205,44 @@ take minutes to compile.
 Surviving mutants
 -----------------
 
-The sign-off command's mutant check passes with 27 of 30 mutants caught over
-all modules and 18 of 20 in control logic (at commit f1434b2). Five mutants
-survive. No test that the bench can run has been found for them yet, and
-each stays listed here until one is.
+The sign-off command's mutant check draws 30 mutants over all modules and 20
+in control logic. The eight runs that the design's bench list names catch 27
+and 18 of them. The ``scan_pulse`` run catches one more, a clock gate with
+its clock inverted, which gives 28 and 18 once that run is in the list.
+
+The four mutants that are left change no value at the ports, whatever the
+stimulus, so no run can catch them. A check on internal signals can't take
+their place. The sign-off's design check fails a bench that reaches inside the
+design, a ``bind`` included, and the mutant check simulates a flattened netlist
+in which the RTL's hierarchy no longer exists.
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
-     - Why the bench does not see it
+     - Outcome
    * - ``u_delay.u_hard``: reset of ``read_pending`` stuck off
-     - After a core reset the wrapper captures one more read word, which no
-       later beat uses.
+     - Survives. When a core reset meets a read stream, the wrapper still
+       captures the word read at the first edge of the reset. Every later
+       stream fills the wrapper's register with its own first word before
+       its first beat takes it, so no beat uses that word.
    * - ``u_updater``: ``step_due`` inverted for ``load_vector``
-     - The vector index then follows the step counter every cycle, and it
-       holds the right value in each load cycle, which is the only cycle the
-       engines read it.
+     - Survives. The vector index then takes the next step's value in every
+       cycle but the last of a step, and holds it there. The engines read the
+       index only in the load cycle that follows, when it equals the right
+       value.
    * - ``u_queue``: clock of entry 0's clock gate inverted
-     - The entry then loads half a cycle late, while its inputs are still
-       stable, which a simulation without delays can't show.
+     - Caught by ``scan_pulse``. With ``scan_en`` low the entry loads the
+       same data half a cycle early, when no unit reads it. A ``scan_en``
+       pulse across a falling edge of ``clk`` opens the inverted gate and
+       overwrites the entry of a codeword in flight.
    * - ``u_chien7``: ``count_last`` stuck at 1
-     - The published root count then follows the running total, which holds
-       the final value in the cycle in which winner select reads it.
+     - Survives. The published root count then follows the running total in
+       every cycle. Winner select reads it only in its start cycle, when it
+       still holds the final count, and it changes only after the next pass
+       has begun.
    * - ``u_chien3``: ``last_beat`` inverted for the pass degree
-     - The degree copy is then loaded in every other cycle, and it holds the
-       same value when it is published.
+     - Survives. The degree copy then loads in every cycle but the last beat
+       of a pass. Pass starts are at least 64 cycles apart, so the pass
+       degree is the same in the cycle before the last beat, and the
+       published degree does not change.

@@ -109,6 +109,21 @@ module barcoo_rsd_tb;
     end
   end
 
+  // Scan-enable pulses between rising edges
+  // Each pulse rises in the high phase of clk and falls in the low phase, so
+  // no rising edge of either clock samples it. A clock gate's latch is closed
+  // while clk is high, and its output is masked while clk is low.
+  bit scan_pulses = 0;
+
+  always @(posedge clk) begin
+    if (scan_pulses) begin
+      #((high_ps / 2) * 1ps);
+      scan_en = 1'b1;
+      #(((high_ps + low_ps) / 2) * 1ps);
+      scan_en = 1'b0;
+    end
+  end
+
   // Scoreboard, fed on both clock edges
   scoreboard board = new();
   int cycle = 0;
@@ -935,6 +950,36 @@ module barcoo_rsd_tb;
     print_counters("modes counters");
   endtask
 
+  // Back-to-back traffic and register accesses while scan_en pulses between edges
+  task automatic test_scan_pulse();
+    bit stream_done;
+    bit [31:0] value;
+    bit [1:0] response;
+
+    $display("[%0d] scan_pulse: scan_en high from mid high phase to mid low phase in every cycle", cycle);
+    scan_pulses = 1;
+    stream_done = 0;
+    fork
+      begin
+        for (int n = 0; n < 32; n++)
+          send_codeword(board.make_codeword($urandom_range(6, 11), 1));
+        stream_done = 1;
+      end
+      begin
+        while (!stream_done) begin
+          axi_write(ADDR_CONTROL, 32'h0, 4'hF, response);
+          axi_read(ADDR_CONTROL, value, response);
+          axi_read(ADDR_CODEWORDS, value, response);
+          repeat (20)
+            axi_next();
+        end
+      end
+    join
+    drain();
+    scan_pulses = 0;
+    print_counters("scan_pulse counters");
+  endtask
+
   // Run one test by name
   string test_name;
   int seed;
@@ -965,6 +1010,7 @@ module barcoo_rsd_tb;
       "axi_reset": test_axi_reset();
       "axi": test_axi();
       "modes": test_modes();
+      "scan_pulse": test_scan_pulse();
       default: board.report_error($sformatf("unknown test %s", test_name));
     endcase
 
