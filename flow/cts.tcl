@@ -199,6 +199,7 @@ report_stage_timing 6_1_tree
 # Repair setup and hold at both corners
 repair_timing -setup -setup_margin $cts_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $cts_hold_margin
+buffer_bare_inputs
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

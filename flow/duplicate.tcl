@@ -146,6 +146,7 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
+buffer_bare_inputs
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

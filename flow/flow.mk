@@ -35,6 +35,13 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
 endef
 
+# Draw a stage's layout into a committed picture with a 16-colour palette
+define layout_image
+	@mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen IMAGE_STAGE=$(1) IMAGE_FILE=$@ $(OPENROAD) -no_splash -no_init -gui -exit flow/image.tcl 2>&1 | tee $(B)/logs/image_$(1).log
+	convert $@ -colors 16 PNG8:$@
+endef
+
 # Run an OpenROAD stage script with its log
 define openroad_stage
 	$(OPENROAD) -no_splash -no_init -exit $(1) 2>&1 | tee $(B)/logs/$(2).log
@@ -101,11 +108,11 @@ $(B)/6_final.gds $(B)/6_final.v $(B)/6_final.def: $(B)/6_final.odb
 check_floorplan: $(B)/4_place.odb
 	$(OPENROAD) -no_splash -no_init -exit scripts/check_floorplan.tcl 2>&1 | tee $(B)/logs/check_floorplan.log
 
-image: doc/images/barcoo_rsd_placed.png
+image: doc/images/barcoo_rsd_placed.png doc/images/barcoo_rsd_routed.png
 doc/images/barcoo_rsd_placed.png: $(B)/5_duplicate.odb flow/image.tcl
-	@mkdir -p doc/images
-	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -no_init -gui -exit flow/image.tcl 2>&1 | tee $(B)/logs/image.log
-	convert $@ -colors 16 PNG8:$@
+	$(call layout_image,5_duplicate)
+doc/images/barcoo_rsd_routed.png: $(B)/6_final.odb flow/image.tcl
+	$(call layout_image,6_final)
 
 # Hand-off views: the abstract with copies of the final netlist, parasitics,
 # layout and constraints, then the Liberty of each corner in a session of its

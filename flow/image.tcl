@@ -1,13 +1,15 @@
-# Barcoo-RSD placed layout picture
+# Barcoo-RSD layout pictures
 
-read_db build/barcoo_rsd/5_duplicate.odb
+set stage $::env(IMAGE_STAGE)
+set picture $::env(IMAGE_FILE)
+read_db build/barcoo_rsd/$stage.odb
 
-# Show cells, macros and pins, without the supply mesh or names
+# Show cells, macros, pins and signal wires, without the supply mesh, fill
+# or names
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Misc/Instances/*" visible false
 gui::set_display_controls "Instances/Physical/*" visible false
 
 set die [[ord::get_db_block] getDieArea]
-save_image -area [list 0 0 [expr {[$die xMax] / 1e3}] [expr {[$die yMax] / 1e3}]] -width 800 \
-  doc/images/barcoo_rsd_placed.png
+save_image -area [list 0 0 [expr {[$die xMax] / 1e3}] [expr {[$die yMax] / 1e3}]] -width 1000 $picture

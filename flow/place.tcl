@@ -9,6 +9,9 @@ read_constraints
 check_constrained
 check_macros
 
+# Buffer every input port
+buffer_ports -inputs -buffer_cell $port_buffer
+
 # Gather each unit near the centre of its region and let the placer spread
 # it from there. The regions act as guides only, because the global placer
 # diverged with every unit fenced in its group (run 002). The region boxes
@@ -53,6 +56,7 @@ report_stage_timing 4_2_repair
 # Repair setup and hold at both corners with ideal clocks
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
+buffer_bare_inputs
 detailed_placement
 optimize_mirroring
 check_placement -verbose

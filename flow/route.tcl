@@ -65,6 +65,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $cts_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $cts_hold_margin
+buffer_bare_inputs
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/6_2_congestion.rpt
 estimate_parasitics -global_routing

@@ -218,6 +218,28 @@ dict for {chain order} $chains {
   reconnect [$buffer findITerm A] $previous
 }
 
+# Buffer each scan input port next to its pin, as placement buffers the
+# other input ports
+set buffer_master [$db findMaster $port_buffer]
+set core [$block getCoreArea]
+dict for {chain order} $chains {
+  set bterm [$block findBTerm $scan_in_port\[$chain\]]
+  set port_net [$bterm getNet]
+  set loads [$port_net getITerms]
+  set buffer [odb::dbInst_create $block $buffer_master scan_in_buffer_$chain]
+  set net [odb::dbNet_create $block scan_in_buffered_$chain]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm Y] connect $net
+  lassign [$bterm getFirstPinLocation] found x y
+  $buffer setLocation [expr {min(max($x, [$core xMin]), [$core xMax])}] [expr {min(max($y, [$core yMin]), [$core yMax])}]
+  $buffer setPlacementStatus PLACED
+}
+global_connect
+
 # Remove the tie cells and nets that are left without loads
 set removed 0
 foreach net [lsort -unique $old_nets] {
@@ -282,6 +304,11 @@ set seen {}
 set lengths {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set net [[$block findBTerm $scan_in_port\[$chain\]] getNet]
+  set port_loads [$net getITerms]
+  if {[llength $port_loads] != 1 || [[[lindex $port_loads 0] getInst] getName] ne "scan_in_buffer_$chain"} {
+    flow_fail "$scan_in_port\[$chain\] does not drive its port buffer alone"
+  }
+  set net [[[[lindex $port_loads 0] getInst] findITerm Y] getNet]
   set flops {}
   set lockups 0
   set changes 0

@@ -62,13 +62,15 @@ set ratio [expr {$core_width / $core_height}]
 item outline [expr {abs($ratio - $aspect_ratio) <= 0.02}] \
   [format "core %.2f x %.2f um, %.3f:1 west to east" $core_width $core_height $ratio]
 
-# Sort cells into macros and standard cells
+# Sort cells into macros and standard cells, and leave out the fill and
+# decap of a finished layout, which fill every region
 set macros {}
 set cells {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
     lappend macros $inst
-  } else {
+  } elseif {[$master getType] ne "CORE_SPACER" && ![string match DECAP* [$master getName]]} {
     lappend cells $inst
   }
 }

@@ -14,10 +14,11 @@ set sink_cluster_size 24
 set sink_cluster_diameter 40
 
 # Route clock nets from M4 up, and the trunk and branch nets above the
-# leaves at double spacing. M2 to M5 allow rectangles only, and a wider
-# wire breaks that where it meets a via, so only M6 and M7 are widened.
+# leaves at double spacing. Widths stay at the layers' minimum, because the
+# kit allows only the widths of its width tables, and a double-width wire on
+# M6 breaks M6.W.3.
 set clock_layers M4-M7
-set clock_ndr {-width {M1:M5 *1 M6:M7 *2} -spacing {M1:M7 *2}}
+set clock_ndr {-width {M1:M7 *1} -spacing {M1:M7 *2}}
 
 # Join the SRAM clock pins to the register tree after it is built, each
 # through a buffer of its own, and clock them ahead of the registers

@@ -29,6 +29,7 @@ set east_units {u_forney u_output}
 set south_units {u_regs}
 
 # Placement
+set port_buffer BUFx4_ASAP7_75t_L
 set max_routing_layer M7
 set place_density 0.68
 set setup_margin 0

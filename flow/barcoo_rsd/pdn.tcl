@@ -24,15 +24,17 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
 # Space the stacked and M8 to M9 cuts as the kit's rules want, because
-# pdngen's default arrays break via spacing above M6
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
+# pdngen's default arrays break via spacing above M6. Four rows of cuts at
+# most keep the M6 and M7 landings of the stacks under M6's largest width
+# (M6.W.2), where a stack the height of an M8 strap was 1.5 um tall.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 4
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Join the SRAM pins on M4 to the M5 straps over them
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells $macros -halo [lrepeat 4 $macro_halo]
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.0
 add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 4
 
 pdngen
 

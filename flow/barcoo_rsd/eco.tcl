@@ -1,0 +1,6 @@
+# Barcoo-RSD timing ECO settings
+
+# Margins against the extracted wires of the routed block. Sign-off extracts
+# the final layout again, with fill, so the ECO aims a few ps above zero.
+set eco_setup_margin 5
+set eco_hold_margin 4

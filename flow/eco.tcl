@@ -1,0 +1,99 @@
+# Barcoo-RSD timing ECO on the routed block
+
+source flow/lib.tcl
+source flow/$design/clock.tcl
+source flow/$design/eco.tcl
+
+# Let a development run read and write a copy in its own folder
+if {[info exists ::env(BACKEND_BUILD_DIR)]} {
+  set build_dir $::env(BACKEND_BUILD_DIR)
+}
+
+read_views
+read_stage 6_2_route
+kit_rc
+set_routing_layers -signal M2-$max_routing_layer -clock $clock_layers
+set ::clock_tree_built 1
+read_constraints
+set block [ord::get_db_block]
+
+# Extract the routed wires in a session of its own and read them back at
+# each corner
+exec env EXTRACT_STAGE=6_2_route BACKEND_BUILD_DIR=$build_dir \
+  openroad -no_splash -no_init -exit flow/extract.tcl >@ stdout 2>@ stderr
+foreach corner [sta::scenes] {
+  read_spef -corner $corner $build_dir/6_2_route.spef
+}
+report_stage_timing 6_3_before
+
+# Keep the routed database when extracted timing already meets both margins
+set setup_wns [expr {1e12 * [sta::worst_slack_cmd max]}]
+set hold_wns [expr {1e12 * [sta::worst_slack_cmd min]}]
+puts [format "Extracted: setup %.1f ps, hold %.1f ps, ECO margins %s and %s ps" \
+  $setup_wns $hold_wns $eco_setup_margin $eco_hold_margin]
+if {$setup_wns >= $eco_setup_margin && $hold_wns >= $eco_hold_margin} {
+  puts "No ECO needed"
+  file copy -force $build_dir/6_2_route.odb $build_dir/6_3_eco.odb
+  exit
+}
+
+# Note each net's pins and their places, to find what repair touches
+proc net_signature {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [$inst getName]/[[$iterm getMTerm] getName] [$inst getLocation] [[$inst getMaster] getName]
+  }
+  lsort $pins
+}
+set before {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  dict set before [$net getName] [net_signature $net]
+}
+
+# Repair against the extracted wires, moving only new and resized cells
+global_route -start_incremental
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $eco_hold_margin
+buffer_bare_inputs
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose
+
+# Drop the wires of every net whose pins changed or moved, and route them
+# again
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [net_signature $net]} continue
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr rerouted
+}
+puts "Nets to route again: $rerouted"
+global_route -end_incremental -congestion_report_file $build_dir/6_3_congestion.rpt
+detailed_route -output_drc $build_dir/6_3_eco_drc.rpt -droute_end_iter 40 -verbose 1
+set violations [detailed_route_num_drvs]
+puts "Detailed route violations: $violations"
+if {$violations > 0} {
+  write_db $build_dir/6_3_eco_failed.odb
+  flow_fail "$violations routing violations after the ECO, see $build_dir/6_3_eco_drc.rpt"
+}
+global_connect
+
+report_design_area
+write_stage 6_3_eco
