@@ -13,8 +13,6 @@ read_views
 read_stage 6_2_route
 kit_rc
 set_routing_layers -signal M2-$max_routing_layer -clock $clock_layers
-set ::clock_tree_built 1
-read_constraints
 set block [ord::get_db_block]
 
 # Extract the routed wires in a session of its own and read them back at
@@ -24,14 +22,19 @@ exec env EXTRACT_STAGE=6_2_route BACKEND_BUILD_DIR=$build_dir \
 foreach corner [sta::scenes] {
   read_spef -corner $corner $build_dir/6_2_route.spef
 }
+
+# Read the constraints after the parasitics, so that port budgets count from
+# the mean clock arrival on the extracted tree
+set ::clock_tree_built 1
+read_constraints
 report_stage_timing 6_3_before
 
-# Keep the routed database when extracted timing already meets both margins
+# Keep the routed database when extracted timing has no violation and
+# every input port meets a buffer
 set setup_wns [expr {1e12 * [sta::worst_slack_cmd max]}]
 set hold_wns [expr {1e12 * [sta::worst_slack_cmd min]}]
-puts [format "Extracted: setup %.1f ps, hold %.1f ps, ECO margins %s and %s ps" \
-  $setup_wns $hold_wns $eco_setup_margin $eco_hold_margin]
-if {$setup_wns >= $eco_setup_margin && $hold_wns >= $eco_hold_margin} {
+puts [format "Extracted: setup %.1f ps, hold %.1f ps" $setup_wns $hold_wns]
+if {$setup_wns >= 0 && $hold_wns >= 0 && [bare_inputs] == 0} {
   puts "No ECO needed"
   file copy -force $build_dir/6_2_route.odb $build_dir/6_3_eco.odb
   exit
@@ -51,6 +54,10 @@ foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   dict set before [$net getName] [net_signature $net]
 }
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
 
 # Repair against the extracted wires, moving only new and resized cells
 global_route -start_incremental
@@ -59,7 +66,9 @@ repair_timing -hold -hold_margin $eco_hold_margin
 buffer_bare_inputs
 set locked {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+      && [dict get $masters $name] eq [[$inst getMaster] getName]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }

@@ -8,7 +8,7 @@ if {[info exists ::env(BACKEND_BUILD_DIR)]} {
 }
 
 read_views
-read_stage 6_2_route
+read_stage 6_3_eco
 kit_rc
 set block [ord::get_db_block]
 report_vt_share

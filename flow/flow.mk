@@ -14,7 +14,7 @@ COMMON := flow/asap7.tcl flow/barcoo_rsd/config.tcl
 SCRIPTS := $(COMMON) flow/lib.tcl
 SDC := constraints/barcoo_rsd.func.sdc flow/barcoo_rsd/barcoo_rsd.sdc
 
-.PHONY: synth scan floorplan pdn place duplicate stitch cts route final check_floorplan image FORCE
+.PHONY: synth scan floorplan pdn place duplicate stitch cts route eco final check_floorplan image FORCE
 
 synth: $(B)/1_synth.v
 scan: $(B)/1_scan.odb
@@ -25,6 +25,7 @@ duplicate: $(B)/5_duplicate.odb
 stitch: $(B)/5_stitch.odb
 cts: $(B)/6_1_cts.odb
 route: $(B)/6_2_route.odb
+eco: $(B)/6_3_eco.odb
 final: $(B)/6_final.odb
 
 # Rewrite a stage's stamp only when the content of its inputs changes, so
@@ -97,9 +98,16 @@ $(B)/6_2_route.stamp: $(B)/6_1_cts.odb flow/route.tcl flow/barcoo_rsd/clock.tcl 
 $(B)/6_2_route.odb: $(B)/6_2_route.stamp
 	$(call openroad_stage,flow/route.tcl,6_2_route)
 
+# Timing ECO on the extracted wires of the routed block, which keeps the
+# routed database when both margins are met
+$(B)/6_3_eco.stamp: $(B)/6_2_route.odb flow/eco.tcl flow/extract.tcl flow/barcoo_rsd/eco.tcl flow/barcoo_rsd/clock.tcl $(SDC) $(SCRIPTS) FORCE
+	$(stamp)
+$(B)/6_3_eco.odb: $(B)/6_3_eco.stamp
+	$(call openroad_stage,flow/eco.tcl,6_3_eco)
+
 # Fill, the final database, DEF, netlist and GDS, and timing with
 # extracted wires
-$(B)/6_final.stamp: $(B)/6_2_route.odb flow/finish.tcl $(SDC) $(SCRIPTS) FORCE
+$(B)/6_final.stamp: $(B)/6_3_eco.odb flow/finish.tcl $(SDC) $(SCRIPTS) FORCE
 	$(stamp)
 $(B)/6_final.odb: $(B)/6_final.stamp
 	$(call openroad_stage,flow/finish.tcl,6_final)

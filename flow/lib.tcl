@@ -195,27 +195,37 @@ proc report_vt_share {} {
   puts [format "SLVT cells: %d of %d (%.1f%%)" $fast $all [expr {100.0 * $fast / $all}]]
 }
 
+# Input ports that meet logic without a buffer. Clock ports lead to their
+# trees.
+proc bare_inputs {} {
+  set clock_ports [lmap clock [all_clocks] { get_full_name [get_property $clock sources] }]
+  set bare_ports {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $clock_ports} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    set loads [$net getITerms]
+    foreach iterm $loads {
+      if {![string match BUF* [[[$iterm getInst] getMaster] getName]] || [llength $loads] > 1} {
+        lappend bare_ports $bterm
+        break
+      }
+    }
+  }
+  return $bare_ports
+}
+
 # Put a buffer between each input port and the logic that it feeds, since
-# repair can take a port's buffer out. Clock ports lead to their trees.
+# repair can take a port's buffer out
 proc buffer_bare_inputs {} {
   global port_buffer
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $port_buffer]
   set core [$block getCoreArea]
-  set clock_ports [lmap clock [all_clocks] { get_full_name [get_property $clock sources] }]
   set added 0
-  foreach bterm [$block getBTerms] {
-    if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $clock_ports} continue
+  foreach bterm [bare_inputs] {
     set net [$bterm getNet]
-    if {$net eq "NULL"} continue
     set loads [$net getITerms]
-    set bare 0
-    foreach iterm $loads {
-      if {![string match BUF* [[[$iterm getInst] getMaster] getName]] || [llength $loads] > 1} {
-        set bare 1
-      }
-    }
-    if {!$bare} continue
     set name [string map {[ _ ] {}} [$bterm getName]]
     set buffer [odb::dbInst_create $block $master port_buffer_$name]
     set buffered [odb::dbNet_create $block port_buffered_$name]

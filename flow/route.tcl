@@ -56,10 +56,12 @@ puts "Global route overflow: 0"
 write_guides $build_dir/6_2_route.guide
 
 # Repair with wire parasitics from the global route, rerouting only the
-# nets that repair touched. The incremental route prints no congestion
-# figures, and whatever it leaves shows up in detailed routing, which must
-# end clean.
+# nets that repair touched. The constraints are read again on those
+# parasitics, so that port budgets count from the mean clock arrival of the
+# routed tree. The incremental route prints no congestion figures, and
+# whatever it leaves shows up in detailed routing, which must end clean.
 estimate_parasitics -global_routing
+read_constraints
 report_stage_timing 6_2_global
 global_route -start_incremental
 repair_design

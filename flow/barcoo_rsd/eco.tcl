@@ -1,6 +1,7 @@
 # Barcoo-RSD timing ECO settings
 
-# Margins against the extracted wires of the routed block. Sign-off extracts
-# the final layout again, with fill, so the ECO aims a few ps above zero.
+# Margins that the ECO repairs to, once the extracted wires of the routed
+# block show a violation. Sign-off extracts the final layout again, with
+# fill, so the ECO aims a few ps above zero.
 set eco_setup_margin 5
 set eco_hold_margin 4
