@@ -29,12 +29,16 @@ set ::clock_tree_built 1
 read_constraints
 report_stage_timing 6_3_before
 
-# Keep the routed database when extracted timing has no violation and
-# every input port meets a buffer
+# Keep the routed database when extracted timing has no violation of slack,
+# slew or capacitance, and every input port meets a buffer
 set setup_wns [expr {1e12 * [sta::worst_slack_cmd max]}]
 set hold_wns [expr {1e12 * [sta::worst_slack_cmd min]}]
-puts [format "Extracted: setup %.1f ps, hold %.1f ps" $setup_wns $hold_wns]
-if {$setup_wns >= 0 && $hold_wns >= 0 && [bare_inputs] == 0} {
+set slew_violations [sta::max_slew_violation_count]
+set cap_violations [sta::max_capacitance_violation_count]
+puts [format "Extracted: setup %.1f ps, hold %.1f ps, %d slew and %d capacitance violations" \
+  $setup_wns $hold_wns $slew_violations $cap_violations]
+if {$setup_wns >= 0 && $hold_wns >= 0 && $slew_violations == 0 && $cap_violations == 0
+    && [llength [bare_inputs]] == 0} {
   puts "No ECO needed"
   file copy -force $build_dir/6_2_route.odb $build_dir/6_3_eco.odb
   exit
@@ -61,6 +65,7 @@ foreach inst [$block getInsts] {
 
 # Repair against the extracted wires, moving only new and resized cells
 global_route -start_incremental
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $eco_hold_margin
 buffer_bare_inputs

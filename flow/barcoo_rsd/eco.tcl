@@ -5,3 +5,8 @@
 # fill, so the ECO aims a few ps above zero.
 set eco_setup_margin 5
 set eco_hold_margin 4
+
+# Slew and capacitance margins, in percent of the Liberty limits, because the
+# extracted wire of a long net ran 11% over what global routing estimated
+set eco_slew_margin 15
+set eco_cap_margin 15
