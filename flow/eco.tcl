@@ -100,7 +100,27 @@ foreach net [$block getNets] {
 }
 puts "Nets to route again: $rerouted"
 global_route -end_incremental -congestion_report_file $build_dir/6_3_congestion.rpt
-detailed_route -output_drc $build_dir/6_3_eco_drc.rpt -droute_end_iter 40 -verbose 1
+# The router can stop on a pin without an access point on a net that the
+# ECO did not touch (DRT-1231). Drop that net's wires too and route again.
+for {set attempt 1} {1} {incr attempt} {
+  set command "detailed_route -output_drc $build_dir/6_3_eco_drc.rpt -droute_end_iter 40 -verbose 1"
+  if {![catch {tee -variable route_log $command} message]} break
+  if {$attempt == 4 || ![regexp {\[ERROR DRT-1231\] Pin (\S+)/(\S+) does not have access point} $route_log -> inst_name pin_name]} {
+    flow_fail "detailed route: $message"
+  }
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ {}} $inst_name]]
+  }
+  if {$inst eq "NULL"} {
+    flow_fail "detailed route: $message"
+  }
+  set net [[$inst findITerm $pin_name] getNet]
+  puts "Routing again without the wires of [$net getName], after: $message"
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
 set violations [detailed_route_num_drvs]
 puts "Detailed route violations: $violations"
 if {$violations > 0} {
