@@ -427,3 +427,13 @@ stream, 890 ps each way on the AXI pins against ``axi_clk``, and 445 ps on the
 north pins. Every output comes straight from a register, and no input reaches
 an output through logic alone. ``rst_n`` is the critical input, because the
 outputs must be low from the first edge that samples it low.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 7794f23. The first whole sign-off run on the
+routed block found nothing that called for an RTL change: the bench, gate
+simulation, equivalence and the RTL check passed, and the misses lay in the
+flow and the constraints' lists. From the freeze on, an RTL change needs a
+reason from a sign-off report, a review finding or a failing test, and its
+run record gives that reason.

@@ -3,10 +3,12 @@ Runs
 
 Each run below decided something in the flow, and its record gives the
 tool's own lines, the diagnosis and the fix. Figures are at the SS corner
-(hold at FF) with 5% OCV, 27 ps of setup uncertainty and ideal clocks, from
-the flow's own constraints. The SRAM Liberty is typical only, so every
-figure that involves an SRAM path is an estimate. Routing has not been run,
-so the overflow and DRC columns are empty.
+(hold at FF) with 5% OCV and 27 ps of setup uncertainty, from the flow's own
+constraints: with ideal clocks up to placement, and from the sign-off
+command's extraction for the runs that reached it. The SRAM Liberty is
+typical only, so every figure that involves an SRAM path is an estimate.
+Overflow is that of global routing, and DRC counts the sign-off command's
+judged markers.
 
 .. list-table::
    :header-rows: 1
@@ -127,6 +129,23 @@ so the overflow and DRC columns are empty.
      - 0
      - 0
      -
+
+   * - :doc:`016_first_signoff`
+     - sign-off (SIGNOFF FAIL)
+     - 42.2
+     - 0
+     - 1.8
+     - 0
+     - 88
+     - 9,636
+   * - :doc:`017_port_buffers_and_stacks`
+     - sign-off (SIGNOFF FAIL)
+     - 46.4
+     - 0
+     - 4.5
+     - 0
+     - 0
+     - 9,529
 
 Runs 003 to 008 timed a netlist in which ABC had lost inversions, as run 010
 found. Their figures describe that netlist, not the RTL, and run 011 repeats

@@ -189,9 +189,10 @@ foreach net [$block getNets] {
     }
   }
   if {$wire ne "NULL"} {
-    set bounds [$wire getGeometries]
-    foreach shape $bounds {
-      if {[$shape getTechLayer] ne "NULL" && [[$shape getTechLayer] getRoutingLevel] > $top_level} {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+      if {[[$decoder getLayer] getRoutingLevel] > $top_level} {
         incr high
       }
     }
