@@ -161,4 +161,9 @@ stopped in the third pass::
 
 That pin is on a net that the ECO had not touched. The stage now catches
 this error, drops the wires of that pin's net and routes again, up to four
-times (d459362). The rebuild was resumed with that stage.
+times (d459362). The rebuild was resumed with that stage. It stopped again
+on DRT-1231 in its third pass, dropped the wires of ``net2537`` and routed
+again, and had 884 markers after the first pass of that route when this
+record was written. No clean rebuild has reached the final stage yet, and
+the incremental route of the ECO is slow to converge on this block: a
+reroute of every wire on the kept guides may serve better.
