@@ -102,11 +102,39 @@ puts "Nets to route again: $rerouted"
 global_route -end_incremental -congestion_report_file $build_dir/6_3_congestion.rpt
 # The router can stop on a pin without an access point on a net that the
 # ECO did not touch (DRT-1231). Drop that net's wires too and route again.
+# When that does not end it within four attempts, or the route ends with
+# violations, drop every signal wire and route the whole block again on the
+# guides of the incremental global route.
+proc drop_all_wires {block} {
+  set dropped 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr dropped
+  }
+  puts "Routing again without the wires of all $dropped routed nets"
+}
+set whole_route 0
 for {set attempt 1} {1} {incr attempt} {
   set command "detailed_route -output_drc $build_dir/6_3_eco_drc.rpt -droute_end_iter 40 -verbose 1"
-  if {![catch {tee -variable route_log $command} message]} break
-  if {$attempt == 4 || ![regexp {\[ERROR DRT-1231\] Pin (\S+)/(\S+) does not have access point} $route_log -> inst_name pin_name]} {
+  if {![catch {tee -variable route_log $command} message]} {
+    set violations [detailed_route_num_drvs]
+    puts "Detailed route violations: $violations"
+    if {$violations == 0 || $whole_route} break
+    drop_all_wires $block
+    set whole_route 1
+    continue
+  }
+  if {![regexp {\[ERROR DRT-1231\] Pin (\S+)/(\S+) does not have access point} $route_log -> inst_name pin_name]} {
     flow_fail "detailed route: $message"
+  }
+  if {$attempt >= 4} {
+    if {$whole_route} {
+      flow_fail "detailed route: $message"
+    }
+    drop_all_wires $block
+    set whole_route 1
+    continue
   }
   set inst [$block findInst $inst_name]
   if {$inst eq "NULL"} {
@@ -121,8 +149,6 @@ for {set attempt 1} {1} {incr attempt} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-set violations [detailed_route_num_drvs]
-puts "Detailed route violations: $violations"
 if {$violations > 0} {
   write_db $build_dir/6_3_eco_failed.odb
   flow_fail "$violations routing violations after the ECO, see $build_dir/6_3_eco_drc.rpt"

@@ -64,7 +64,7 @@ estimate_parasitics -global_routing
 read_constraints
 report_stage_timing 6_2_global
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 repair_timing -setup -setup_margin $cts_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $cts_hold_margin
 buffer_bare_inputs

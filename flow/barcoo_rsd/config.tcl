@@ -37,6 +37,13 @@ set hold_margin 5
 set slow_corner SS
 set fast_corner FF
 
+# Slew and capacitance margins for the repair on global-route wires, in
+# percent of the Liberty limits: the extracted wire of a long syndrome net
+# ran 11% over its global-route estimate and broke the slew limit at FF
+# (run 017)
+set route_slew_margin 20
+set route_cap_margin 15
+
 
 # Register duplication
 set duplicate_fanout 24
