@@ -215,29 +215,35 @@ proc bare_inputs {} {
   return $bare_ports
 }
 
-# Put a buffer between each input port and the logic that it feeds, since
-# repair can take a port's buffer out
-proc buffer_bare_inputs {} {
+# Put a buffer of the port buffer's type between an input port and all
+# that it feeds, next to the port's pin
+proc buffer_input_port {bterm buffer_name net_name} {
   global port_buffer
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $port_buffer]
   set core [$block getCoreArea]
+  set net [$bterm getNet]
+  set loads [$net getITerms]
+  set buffer [odb::dbInst_create $block $master $buffer_name]
+  set buffered [odb::dbNet_create $block $net_name]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $buffered
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffered
+  lassign [$bterm getFirstPinLocation] found x y
+  $buffer setLocation [expr {min(max($x, [$core xMin]), [$core xMax])}] [expr {min(max($y, [$core yMin]), [$core yMax])}]
+  $buffer setPlacementStatus PLACED
+}
+
+# Put a buffer between each input port and the logic that it feeds, since
+# repair can take a port's buffer out
+proc buffer_bare_inputs {} {
   set added 0
   foreach bterm [bare_inputs] {
-    set net [$bterm getNet]
-    set loads [$net getITerms]
     set name [string map {[ _ ] {}} [$bterm getName]]
-    set buffer [odb::dbInst_create $block $master port_buffer_$name]
-    set buffered [odb::dbNet_create $block port_buffered_$name]
-    foreach iterm $loads {
-      $iterm disconnect
-      $iterm connect $buffered
-    }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $buffered
-    lassign [$bterm getFirstPinLocation] found x y
-    $buffer setLocation [expr {min(max($x, [$core xMin]), [$core xMax])}] [expr {min(max($y, [$core yMin]), [$core yMax])}]
-    $buffer setPlacementStatus PLACED
+    buffer_input_port $bterm port_buffer_$name port_buffered_$name
     incr added
   }
   global_connect

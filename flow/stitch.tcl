@@ -220,23 +220,8 @@ dict for {chain order} $chains {
 
 # Buffer each scan input port next to its pin, as placement buffers the
 # other input ports
-set buffer_master [$db findMaster $port_buffer]
-set core [$block getCoreArea]
 dict for {chain order} $chains {
-  set bterm [$block findBTerm $scan_in_port\[$chain\]]
-  set port_net [$bterm getNet]
-  set loads [$port_net getITerms]
-  set buffer [odb::dbInst_create $block $buffer_master scan_in_buffer_$chain]
-  set net [odb::dbNet_create $block scan_in_buffered_$chain]
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $net
-  }
-  [$buffer findITerm A] connect $port_net
-  [$buffer findITerm Y] connect $net
-  lassign [$bterm getFirstPinLocation] found x y
-  $buffer setLocation [expr {min(max($x, [$core xMin]), [$core xMax])}] [expr {min(max($y, [$core yMin]), [$core yMax])}]
-  $buffer setPlacementStatus PLACED
+  buffer_input_port [$block findBTerm $scan_in_port\[$chain\]] scan_in_buffer_$chain scan_in_buffered_$chain
 }
 global_connect
 
