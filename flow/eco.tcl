@@ -41,6 +41,9 @@ if {$setup_wns >= 0 && $hold_wns >= 0 && $slew_violations == 0 && $cap_violation
     && [llength [bare_inputs]] == 0} {
   puts "No ECO needed"
   file copy -force $build_dir/6_2_route.odb $build_dir/6_3_eco.odb
+  # The copy keeps the routed database's date, which is older than this
+  # stage's stamp: date it now, or make runs the stage again each time
+  file mtime $build_dir/6_3_eco.odb [clock seconds]
   exit
 }
 

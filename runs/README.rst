@@ -146,6 +146,14 @@ judged markers.
      - 0
      - 0
      - 9,529
+   * - :doc:`018_route_slew_margin`
+     - sign-off (SIGNOFF FAIL)
+     - 42.6
+     - 0
+     - 5.0
+     - 0
+     - 0
+     - 9,532
 
 Runs 003 to 008 timed a netlist in which ABC had lost inversions, as run 010
 found. Their figures describe that netlist, not the RTL, and run 011 repeats
