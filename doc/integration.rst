@@ -42,7 +42,7 @@ Power
 
 The supplies enter on the M8 and M9 mesh. Signals and clocks use M7 and
 below. The static IR drop inside the block is within 3% of the supply with
-the mesh fed at its M9 straps. The chip's own drop down to the block's pins
+the mesh fed at its M9 straps (2.15%, 15.0 mV, in run 019). The chip's own drop down to the block's pins
 adds to it, so the chip's budget must leave room for the block's share.
 
 Hand-off views
@@ -95,3 +95,8 @@ their layers, when a model has no setup arc for ``in_valid`` or no arc to
 ``out_valid``, or when the FF model's clock-to-output is not below the SS
 model's. It prints the setup and hold of ``in_valid`` and the clock-to-output
 of ``out_valid`` at each corner.
+
+On the layout of run 019 the check passed, with these arcs::
+
+   views: SS in_valid setup 99.3 ps, hold 128.8 ps, out_valid clock-to-output 327.6 ps at 8 fF
+   views: FF in_valid setup 42.0 ps, hold 84.0 ps, out_valid clock-to-output 188.0 ps at 8 fF

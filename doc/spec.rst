@@ -403,7 +403,8 @@ with ``clk`` at its centre.
 
 The power grid has rails on M1 and M2 and a mesh of 1.6 um straps on M8
 (10.8 um pitch) and M9 (21.6 um pitch), which carries the supply pins. M5
-straps join the rails to the mesh and the SRAMs' M4 pins to it. Signals and
+straps join the rails to the mesh at 10.8 um pitch, and the SRAMs' M4 pins
+to it at 1.08 um pitch, since each SRAM draws about 4.5 mA. Signals and
 clocks use M2 to M7. The kit's SRAM Liberty gives about 3.1 mW per SRAM at
 889 ps, more than the 1.5 mW that the requirements assume, so the grid is
 sized for the Liberty figure.

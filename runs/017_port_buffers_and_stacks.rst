@@ -53,6 +53,10 @@ the constraints. Duplication now found two registers:
 
 Global routing left no overflow and detailed routing no violation. The tree
 took 413 hold buffers, against 1,741 in run 016, and routing repair 107.
+(Correction, written with run 019: 413 is the count of placement's hold
+repair. The clean rebuilds of runs 018 and 019, whose stage timing matches
+this run's, inserted 413 hold buffers at placement and 1,552 after the
+tree; this run's own log of the tree stage was not kept.)
 
 Sign-off
 --------

@@ -154,6 +154,14 @@ judged markers.
      - 0
      - 0
      - 9,532
+   * - :doc:`019_sram_straps`
+     - sign-off (SIGNOFF PASS)
+     - 39.3
+     - 0
+     - 4.3
+     - 0
+     - 0
+     - 9,531
 
 Runs 003 to 008 timed a netlist in which ABC had lost inversions, as run 010
 found. Their figures describe that netlist, not the RTL, and run 011 repeats
@@ -164,3 +172,7 @@ Areas are cells and macros. :doc:`007_floorplan_check` shows the floorplan
 check on the placed database and on a broken copy of it, and
 :doc:`009_flow_guards` the flow stopping on an unconnected SRAM supply and on
 a constraint that matches nothing.
+
+``runs/signoff.csv`` is generated: ``signoff run signoff/barcoo_rsd.toml
+--record`` wrote it from the layout of run 019, and the sign-off check
+``record`` compares each later run's main figures with it.

@@ -10,35 +10,41 @@ demapper, accepts one codeword every 64 cycles (35.9 Gb/s) and returns it
 
 ![Routed barcoo_rsd](doc/images/barcoo_rsd_routed.png)
 
-The picture shows the routed block of run 017 (170.0 x 107.7 um die): the
+The picture shows the routed block of run 019 (170.0 x 107.7 um die): the
 three 32x46 store SRAMs at mid width, the two delay-buffer SRAMs in the
 north-east corner, and signal wires on M2 to M7. Fill, the supply mesh and
 the unit regions' outlines are hidden.
 
-**The block is not signed off.** Its latest whole sign-off run (run 017, the layout of `make final` at 4e49698 with the routing stage of 7bfe143) ended SIGNOFF FAIL: 27 checks passed, and two failed, the slew limit on one net and the record of figures, both listed in `signoff/pending`. Timing passes in both modes at every corner on extracted wires, and DRC, LVS, equivalence, gate simulation and IR drop pass. The table gives the figures of that run.
+**The block is signed off.** Run 019 rebuilt it with `make signoff` from a
+clean checkout of 2a8881c, and the sign-off command then passed on that
+layout at 3ba667a, whose flow files are the same: `SIGNOFF PASS barcoo_rsd:
+28 passed`, in both modes at every corner, with the locked limits compared.
+That run wrote `runs/signoff.csv`. The project's own checks passed on the
+same layout. The table gives the figures of run 019 (`runs/019_sram_straps.rst`).
 
 ## Targets and results
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Throughput | one codeword per 64 cycles | 64 cycles in the sustained run | run 017, figure `bench_cycles_per_codeword` |
-| Latency | constant, at most 240 cycles | 224 cycles in every run of every codeword | run 017, `bench_min_latency_cycles` = `bench_max_latency_cycles` |
-| Core clock, 889 ps at SS, 5% OCV, 27 ps uncertainty | setup slack >= 0 | +46.4 ps (func), +2347.7 ps (shift at 200 MHz) | run 017, extracted, both modes |
-| Hold at FF, 8 ps uncertainty | slack >= 0 | +4.5 ps (func), +4.5 ps (shift) | run 017 |
-| Clock tree | built, skew and port registers near the mean | 247 ps latest mean insertion, 28.4 ps skew, 29.6 ps worst clock slew | run 017, check `clocks` |
-| Placed cells | about 47,000 (estimate) | 59,763 standard cells, 57,076 after synthesis, `NUM_ENGINES` = 2 | run 017 |
-| Outline and utilization | 1.6:1, 54% at the floorplan | die 170.0 x 107.7 um, core 165.7 x 103.4 um, 56.0% after routing | run 017 |
-| Static IR drop | at most 3% per rail | 2.98% (20.9 mV) | run 017, fed at the M9 pins |
-| Power | reported | 45.9 mW at the workload, 0.81 mW leakage (typical corner) | run 017 |
-| Routing and DRC | clean | 0 router markers, 0 judged DRC markers | run 017 |
-| Scan | 12 chains, lockup latch between the clock trees | 12 chains of 518 flops, one lockup latch; the shift through every chain of the final netlist passes | run 017, `make scan_shift` |
-| SLVT share | at most 25% of cells | 16.1% of 59,763 cells | run 017, `scripts/check_slvt.tcl` on the final database |
-| Floorplan and outline | 1.6:1, 54%, regions under 75% | all items pass on the final database | run 017, `scripts/check_floorplan.tcl` |
-| Clock skew per tree | reported | `core_clk` 24.0 ps at SS over 6,155 registers, `axi_clk` 10.0 ps; 18.8 ps between the trees' mean arrivals at their crossing registers at SS | run 017, `make clock_report` |
-| Four-state simulation | no unknown control output after reset | passes on the RTL and on the final netlist | run 017 |
-| Equivalence, RTL check, gate simulation, LVS | pass | pass | run 017 |
-| Mutants | 85% of 30, 70% of 20 | 93% and 90% | run 017 |
-| Coverage | 90% of lines and branches | 100% of lines, 100% of branches | run 017 |
+| Throughput | one codeword per 64 cycles | 64 cycles in the sustained run | run 019, figure `bench_cycles_per_codeword` |
+| Latency | constant, at most 240 cycles | 224 cycles in every run of every codeword | run 019, `bench_min_latency_cycles` = `bench_max_latency_cycles` |
+| Core clock, 889 ps at SS, 5% OCV, 27 ps uncertainty | setup slack >= 0 | +39.3 ps (func), +2347.5 ps (shift at 200 MHz) | run 019, extracted, both modes |
+| Hold at FF, 8 ps uncertainty | slack >= 0 | +4.3 ps (func), +4.3 ps (shift) | run 019 |
+| Clock tree | built, skew and port registers near the mean | 247.6 ps latest mean insertion, 30.0 ps skew, 31.0 ps worst clock slew | run 019, check `clocks` |
+| Slew and capacitance | within the Liberty limits | no pin over either limit at any corner | run 019, check `electrical` |
+| Placed cells | about 47,000 (estimate) | 59,768 standard cells, 57,076 after synthesis, `NUM_ENGINES` = 2 | run 019 |
+| Outline and utilization | 1.6:1, 54% at the floorplan | die 170.0 x 107.7 um, core 165.7 x 103.4 um, 56.1% after routing | run 019 |
+| Static IR drop | at most 3% per rail | 2.15% (15.0 mV) on VDD, 2.15% on VSS | run 019, fed at the M9 pins |
+| Power | reported | 45.9 mW at the workload, 15.9 mW of it in the SRAMs, 0.81 mW leakage (typical corner) | run 019 |
+| Routing and DRC | clean | 0 router markers, 0 judged DRC markers | run 019 |
+| Scan | 12 chains, lockup latch between the clock trees | 12 chains of 518 flops, one lockup latch; the shift through every chain of the final netlist passes | run 019, `make scan_shift` |
+| SLVT share | at most 25% of cells | 16.1% of 59,768 cells | run 019, `scripts/check_slvt.tcl` on the final database |
+| Floorplan and outline | 1.6:1, 54%, regions under 75% | all items pass on the final database | run 019, `scripts/check_floorplan.tcl` |
+| Clock skew per tree | reported | `core_clk` 24.0 ps at SS over 6,155 registers, `axi_clk` 9.8 ps; 19.6 ps between the trees' mean arrivals at their crossing registers at SS | run 019, `make clock_report` |
+| Four-state simulation | no unknown control output after reset | passes on the RTL and on the final netlist | run 019 |
+| Equivalence, RTL check, gate simulation, LVS | pass | pass | run 019 |
+| Mutants | 85% of 30, 70% of 20 | 93% and 90% | run 019 |
+| Coverage | 90% of lines and branches | 100% of lines, 100% of branches | run 019 |
 
 The plan estimated 47,000 placed cells. The tracker came out at about three
 times its estimate and the Chien counters at 1.4 times, so the block has
@@ -66,34 +72,36 @@ Closed:
   make rules: floorplan, power grid, placement, register duplication, scan
   stitching in 12 chains, clock trees, routing, a timing ECO on the
   extracted wires, fill and streaming;
-- the project's own checks on the final layout, which all pass on run 017:
-  scan shift, four-state simulation, SLVT share, floorplan and the clock
-  report (`make signoff` runs them after the sign-off command).
+- the whole sign-off in both modes at every corner: `SIGNOFF PASS` on the
+  layout that `make signoff` rebuilt from a clean checkout (run 019), with
+  its figures recorded in `runs/signoff.csv`;
+- the project's own checks on that layout: scan shift, four-state
+  simulation, SLVT share, floorplan and the clock report;
+- the hand-off views (`make views`) of that layout: GDS, LEF, netlist,
+  SPEF, Liberty at SS and FF in sessions of one corner each, and the SDC of
+  both modes, which pass `scripts/check_views.sh`.
 
 Open:
 
-- slew: 48 pins at FF exceed the 320 ps limit by up to 35 ps in run 017,
-  all on one long syndrome net (`signoff/pending`). The ECO stage now
-  repairs slew on the extracted wires; the clean rebuild through it stopped
-  once on a pin without an access point (DRT-1231) and was started again
-  with the ECO's retry, which had not finished when these figures were
-  written;
-- `make signoff` has rebuilt the block from a clean checkout up to the ECO
-  stage only, so no clean rebuild has yet reached a sign-off verdict;
-- `runs/signoff.csv` is not recorded, so the sign-off check `record` fails
-  until a whole run passes;
-- static IR drop is 2.98% against the 3% limit, since the supply stacks from
-  M5 to M8 are held to four rows of cuts to keep M6 under its width limit
-  (run 017); stacks of up to seven rows are not tried yet;
+- hold at FF passes by 4.3 ps on the crossings from `core_clk` to
+  `axi_clk` registers, after the 20 ps allowed between the two clock pins,
+  and by 6.1 ps inside `core_clk` (run 019); the block has not been timed
+  flat inside a chip, where hold inside a block can read a few ps worse;
 - the unit regions guide placement only loosely: most units' cells lie
   outside their regions (run 011);
 - four mutants survive, each invisible at the ports in a zero-delay
   simulation (`doc/verification.rst`);
 - the duplication stage keeps a copy that does not help its group
-  (`u_input/port_valid`, 147.4 to 147.0 ps in run 017);
-- the hand-off views (`make views`) were built only on a development
-  layout of an earlier netlist, and their Liberty carries no OCV derate and
-  no uncertainty;
+  (`u_input/port_valid`, 147.4 to 147.0 ps in run 019);
+- the hand-off views' Liberty carries no OCV derate and no clock
+  uncertainty, so the chip's own apply to them (`doc/integration.rst`);
+- whether detailed routing repeats exactly at 8 threads is not shown: runs
+  018 and 019 differ in the SRAM grid, and their first passes gave 12,366
+  and 12,304 markers;
+- the ECO stage's whole-block reroute, for an incremental route that does
+  not converge, has not run on this block, since no run since 017 needed an
+  ECO;
+- SRAM timing and power rest on typical-only Liberty (estimates);
 - the one-engine variant of `NUM_ENGINES` is not built.
 
 ## Using the repository
