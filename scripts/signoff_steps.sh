@@ -16,7 +16,7 @@ require_tools signoff openroad verilator iverilog yosys klayout
 # The sign-off command prints its verdict last; only SIGNOFF PASS passes
 signoff_run() {
   signoff run signoff/barcoo_rsd.toml "$@" | tee $log_dir/signoff_run.out
-  tail -1 $log_dir/signoff_run.out | grep -qx "SIGNOFF PASS"
+  tail -1 $log_dir/signoff_run.out | grep -q "^SIGNOFF PASS "
 }
 
 step signoff_run signoff_run
