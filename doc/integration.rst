@@ -96,7 +96,7 @@ their layers, when a model has no setup arc for ``in_valid`` or no arc to
 model's. It prints the setup and hold of ``in_valid`` and the clock-to-output
 of ``out_valid`` at each corner.
 
-On the layout of run 019 the check passed, with these arcs::
+On the layout of run 020 the check passed, with these arcs::
 
-   views: SS in_valid setup 99.3 ps, hold 128.8 ps, out_valid clock-to-output 327.6 ps at 8 fF
-   views: FF in_valid setup 42.0 ps, hold 84.0 ps, out_valid clock-to-output 188.0 ps at 8 fF
+   views: SS in_valid setup 99.0 ps, hold 129.4 ps, out_valid clock-to-output 327.7 ps at 8 fF
+   views: FF in_valid setup 41.9 ps, hold 84.4 ps, out_valid clock-to-output 188.1 ps at 8 fF

@@ -162,6 +162,14 @@ judged markers.
      - 0
      - 0
      - 9,531
+   * - :doc:`020_clean_signoff`
+     - sign-off (SIGNOFF PASS)
+     - 44.3
+     - 0
+     - 4.4
+     - 0
+     - 0
+     - 9,531
 
 Runs 003 to 008 timed a netlist in which ABC had lost inversions, as run 010
 found. Their figures describe that netlist, not the RTL, and run 011 repeats

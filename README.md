@@ -15,36 +15,39 @@ three 32x46 store SRAMs at mid width, the two delay-buffer SRAMs in the
 north-east corner, and signal wires on M2 to M7. Fill, the supply mesh and
 the unit regions' outlines are hidden.
 
-**The block is signed off.** Run 019 rebuilt it with `make signoff` from a
-clean checkout of 2a8881c, and the sign-off command then passed on that
-layout at 3ba667a, whose flow files are the same: `SIGNOFF PASS barcoo_rsd:
-28 passed`, in both modes at every corner, with the locked limits compared.
-That run wrote `runs/signoff.csv`. The project's own checks passed on the
-same layout. The table gives the figures of run 019 (`runs/019_sram_straps.rst`).
+**The block is signed off.** Run 020 rebuilt it with `make signoff` from a
+clean checkout (b5aa313, whose flow files are those of HEAD) with an empty
+build folder, and the sign-off command passed on it with the locked limits
+and the recorded figures compared: `SIGNOFF PASS barcoo_rsd: 29 passed`, in
+both modes at every corner. `make signoff` at a895ee3 on the same build then
+ended `7 passed, 0 failed`, the project's own checks included. The figures
+of `runs/signoff.csv` come from run 019, an earlier clean rebuild of the
+same flow. The table gives the figures of run 020
+(`runs/020_clean_signoff.rst`).
 
 ## Targets and results
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Throughput | one codeword per 64 cycles | 64 cycles in the sustained run | run 019, figure `bench_cycles_per_codeword` |
-| Latency | constant, at most 240 cycles | 224 cycles in every run of every codeword | run 019, `bench_min_latency_cycles` = `bench_max_latency_cycles` |
-| Core clock, 889 ps at SS, 5% OCV, 27 ps uncertainty | setup slack >= 0 | +39.3 ps (func), +2347.5 ps (shift at 200 MHz) | run 019, extracted, both modes |
-| Hold at FF, 8 ps uncertainty | slack >= 0 | +4.3 ps (func), +4.3 ps (shift) | run 019 |
-| Clock tree | built, skew and port registers near the mean | 247.6 ps latest mean insertion, 30.0 ps skew, 31.0 ps worst clock slew | run 019, check `clocks` |
-| Slew and capacitance | within the Liberty limits | no pin over either limit at any corner | run 019, check `electrical` |
-| Placed cells | about 47,000 (estimate) | 59,768 standard cells, 57,076 after synthesis, `NUM_ENGINES` = 2 | run 019 |
-| Outline and utilization | 1.6:1, 54% at the floorplan | die 170.0 x 107.7 um, core 165.7 x 103.4 um, 56.1% after routing | run 019 |
-| Static IR drop | at most 3% per rail | 2.15% (15.0 mV) on VDD, 2.15% on VSS | run 019, fed at the M9 pins |
-| Power | reported | 45.9 mW at the workload, 15.9 mW of it in the SRAMs, 0.81 mW leakage (typical corner) | run 019 |
-| Routing and DRC | clean | 0 router markers, 0 judged DRC markers | run 019 |
-| Scan | 12 chains, lockup latch between the clock trees | 12 chains of 518 flops, one lockup latch; the shift through every chain of the final netlist passes | run 019, `make scan_shift` |
-| SLVT share | at most 25% of cells | 16.1% of 59,768 cells | run 019, `scripts/check_slvt.tcl` on the final database |
-| Floorplan and outline | 1.6:1, 54%, regions under 75% | all items pass on the final database | run 019, `scripts/check_floorplan.tcl` |
-| Clock skew per tree | reported | `core_clk` 24.0 ps at SS over 6,155 registers, `axi_clk` 9.8 ps; 19.6 ps between the trees' mean arrivals at their crossing registers at SS | run 019, `make clock_report` |
-| Four-state simulation | no unknown control output after reset | passes on the RTL and on the final netlist | run 019 |
-| Equivalence, RTL check, gate simulation, LVS | pass | pass | run 019 |
-| Mutants | 85% of 30, 70% of 20 | 93% and 90% | run 019 |
-| Coverage | 90% of lines and branches | 100% of lines, 100% of branches | run 019 |
+| Throughput | one codeword per 64 cycles | 64 cycles in the sustained run | run 020, figure `bench_cycles_per_codeword` |
+| Latency | constant, at most 240 cycles | 224 cycles in every run of every codeword | run 020, `bench_latency_cycles`, spread 0 |
+| Core clock, 889 ps at SS, 5% OCV, 27 ps uncertainty | setup slack >= 0 | +44.3 ps (func), +2346.5 ps (shift at 200 MHz) | run 020, extracted, both modes |
+| Hold at FF, 8 ps uncertainty | slack >= 0 | +4.4 ps (func), +4.4 ps (shift) | run 020 |
+| Clock tree | built, skew and port registers near the mean | 247.4 ps latest mean insertion, 30.5 ps skew, 31.5 ps worst clock slew | run 020, check `clocks` |
+| Slew and capacitance | within the Liberty limits | no pin over either limit at any corner | run 020, check `electrical` |
+| Placed cells | about 47,000 (estimate) | 59,768 standard cells, 57,076 after synthesis, `NUM_ENGINES` = 2 | run 020 |
+| Outline and utilization | 1.6:1, 54% at the floorplan | die 170.0 x 107.7 um, core 165.7 x 103.4 um, 56.1% after routing | run 020 |
+| Static IR drop | at most 3% per rail | 2.15% (15.0 mV) on VDD, 2.14% on VSS | run 020, fed at the M9 pins |
+| Power | reported | 45.9 mW at the workload, 15.9 mW of it in the SRAMs, 0.81 mW leakage (typical corner) | run 020 |
+| Routing and DRC | clean | 0 router markers, 0 judged DRC markers | run 020 |
+| Scan | 12 chains, lockup latch between the clock trees | 12 chains of 518 flops, one lockup latch; the shift through every chain of the final netlist passes | run 020, `make scan_shift` |
+| SLVT share | at most 25% of cells | 16.1% of 59,768 cells | run 020, `scripts/check_slvt.tcl` on the final database |
+| Floorplan and outline | 1.6:1, 54%, regions under 75% | all items pass on the final database | run 020, `scripts/check_floorplan.tcl` |
+| Clock skew per tree | reported | `core_clk` 24.5 ps at SS over 6,155 registers, `axi_clk` 9.8 ps; 19.2 ps between the trees' mean arrivals at their crossing registers at SS | run 020, `make clock_report` |
+| Four-state simulation | no unknown control output after reset | passes on the RTL and on the final netlist | run 020 |
+| Equivalence, RTL check, gate simulation, LVS | pass | pass | run 020 |
+| Mutants | 85% of 30, 70% of 20 | 93% and 90% | run 020 |
+| Coverage | 90% of lines and branches | 100% of lines, 100% of branches | run 020 |
 
 The plan estimated 47,000 placed cells. The tracker came out at about three
 times its estimate and the Chien counters at 1.4 times, so the block has
@@ -73,34 +76,37 @@ Closed:
   stitching in 12 chains, clock trees, routing, a timing ECO on the
   extracted wires, fill and streaming;
 - the whole sign-off in both modes at every corner: `SIGNOFF PASS` on the
-  layout that `make signoff` rebuilt from a clean checkout (run 019), with
-  its figures recorded in `runs/signoff.csv`;
-- the project's own checks on that layout: scan shift, four-state
+  layouts that `make signoff` rebuilt from clean checkouts (runs 019 and
+  020), with the figures of run 019 recorded in `runs/signoff.csv`;
+- the project's own checks on those layouts: scan shift, four-state
   simulation, SLVT share, floorplan and the clock report;
-- the hand-off views (`make views`) of that layout: GDS, LEF, netlist,
+- the hand-off views (`make views`) of those layouts: GDS, LEF, netlist,
   SPEF, Liberty at SS and FF in sessions of one corner each, and the SDC of
   both modes, which pass `scripts/check_views.sh`.
 
 Open:
 
-- hold at FF passes by 4.3 ps on the crossings from `core_clk` to
+- hold at FF passes by 4.4 ps on the crossings from `core_clk` to
   `axi_clk` registers, after the 20 ps allowed between the two clock pins,
-  and by 6.1 ps inside `core_clk` (run 019); the block has not been timed
+  and by 6.6 ps inside `core_clk` (run 020); the block has not been timed
   flat inside a chip, where hold inside a block can read a few ps worse;
 - the unit regions guide placement only loosely: most units' cells lie
   outside their regions (run 011);
 - four mutants survive, each invisible at the ports in a zero-delay
   simulation (`doc/verification.rst`);
 - the duplication stage keeps a copy that does not help its group
-  (`u_input/port_valid`, 147.4 to 147.0 ps in run 019);
+  (`u_input/port_valid`, 147.4 to 147.0 ps in run 020);
 - the hand-off views' Liberty carries no OCV derate and no clock
   uncertainty, so the chip's own apply to them (`doc/integration.rst`);
-- whether detailed routing repeats exactly at 8 threads is not shown: runs
-  018 and 019 differ in the SRAM grid, and their first passes gave 12,366
-  and 12,304 markers;
-- the ECO stage's whole-block reroute, for an incremental route that does
-  not converge, has not run on this block, since no run since 017 needed an
-  ECO;
+- detailed routing does not repeat exactly at 8 threads: runs 019 and 020
+  gave the same stages to the cell up to it, then 12,304 and 12,151 markers
+  after the first pass, and 39.3 and 44.3 ps of setup on the extracted
+  wires (both well within the 2% that `record` allows);
+- the ECO stage's incremental route did not converge in a development run
+  on the routed database of run 017 (352 spacing markers between clock-rule
+  nets and the supply rails); no run since 017 has needed the ECO, and the
+  whole-block reroute that the stage then falls back to is described in
+  `runs/020_clean_signoff.rst`;
 - SRAM timing and power rest on typical-only Liberty (estimates);
 - the one-engine variant of `NUM_ENGINES` is not built.
 
