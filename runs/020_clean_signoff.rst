@@ -97,6 +97,22 @@ then stayed at 352 markers for the remaining passes::
 clock rule, and the M1 and M2 supply rails, on nets that the ECO had not
 touched; the routing stage left none of them. The ECO session reads the
 rule from the database where the routing stage created it, and that
-difference is the first suspect, not a finding. The whole-block reroute
-that followed had 12,426 markers after its first pass when this record was
-written.
+difference was the first suspect. The whole-block reroute that followed
+ended the same way, and the stage stopped::
+
+   [INFO DRT-0199]   Number of violations = 12426.
+   [INFO DRT-0199]   Number of violations = 1497.
+   [INFO DRT-0199]   Number of violations = 904.
+   [INFO DRT-0199]   Number of violations = 357.
+   [INFO DRT-0199]   Number of violations = 352.
+   ...
+   FLOW FAIL: 352 routing violations after the ECO, see .../6_3_eco_drc.rpt
+
+The same 352 markers, on the same layers (125 on M1, 226 on M2, one on M3),
+came back with every wire routed anew, so they come from the ECO session's
+setup rather than from the wires that it keeps. A probe read the clock rule
+from the routed database and created it again as the routing stage does:
+both give M1 to M3 18 nm wide at 36 nm spacing and M4 24 nm at 48 nm, so
+the rule's values are not the difference. The ECO stage cannot yet route a
+repair on this block; the next step is to compare the router's settings in
+the two sessions.

@@ -102,11 +102,12 @@ Open:
   gave the same stages to the cell up to it, then 12,304 and 12,151 markers
   after the first pass, and 39.3 and 44.3 ps of setup on the extracted
   wires (both well within the 2% that `record` allows);
-- the ECO stage's incremental route did not converge in a development run
-  on the routed database of run 017 (352 spacing markers between clock-rule
-  nets and the supply rails); no run since 017 has needed the ECO, and the
-  whole-block reroute that the stage then falls back to is described in
-  `runs/020_clean_signoff.rst`;
+- the ECO stage cannot yet route a repair on this block: in a development
+  run on the routed database of run 017, its incremental route and then its
+  whole-block reroute both ended at the same 352 spacing markers between
+  clock-rule nets and the M1 and M2 rails, which the routing stage has
+  left in no run (`runs/020_clean_signoff.rst`); no run since 017 has
+  needed the ECO;
 - SRAM timing and power rest on typical-only Liberty (estimates);
 - the one-engine variant of `NUM_ENGINES` is not built.
 
