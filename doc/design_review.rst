@@ -4,8 +4,13 @@ Design review
 The plan was reviewed by engineers who had no part in it and who got only the
 requirements and the plan. They worked concrete cases through it and reported
 the faults that they could show. A second review of the plan added the cases
-R2-1 and R2-2. Each row gives the failing case, its severity, the fix that
-went into the specification, and the test or run that covers it.
+R2-1 and R2-2. The one-engine setting of the specification was reviewed the
+same way, by a reviewer who had no part in it and got only the requirements
+and the specification, and who worked start spacings from 128 to 200
+cycles, early starts, a core reset in mid-codeword, the memories' depths and
+the latency through it. That review found no serious fault and gave the
+rows R3-1 to R3-7. Each row gives the failing case, its severity, the fix
+that went into the specification, and the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -144,3 +149,63 @@ went into the specification, and the test or run that covers it.
        constraints add 20 ps to the setup and hold uncertainty of every
        path between the two clocks, in both modes.
      - sign-off timing in both modes
+   * - R3-1
+     - The specification explained the 56 extra cycles of the one-engine
+       latency as eight steps of 16 cycles against eight of 8, which is 64.
+     - minor
+     - The 56 cycles are derived from the last step's load (178 against
+       122) and result (195 against 139).
+     - ``FIGURE latency_cycles`` of the sustained run at each setting
+   * - R3-2
+     - "Every later step is 56 cycles later" does not hold for engine steps
+       1 to 6, and "at most 64 cycles, the engines aside" leaves out the
+       updater and the tracker's delta registers, which hold a codeword
+       from 65 to 178 with one engine.
+     - minor
+     - The Timeline and the unit paragraph give the engine steps by formula
+       and the updater's and deltas' spans.
+     - spacing sweep at the minimum spacing of each setting
+   * - R3-3
+     - Step s loads at 66 + 16s and finishes at 83 + 16s, 17 cycles for 16
+       iterations, while step s + 1 loads at 82 + 16s. Read as "the load
+       edge, then 16 iteration edges", the next load overwrites the
+       elements during the last iteration and every candidate is wrong.
+     - minor
+     - The Timeline states which edges carry the load and the iterations,
+       and that the separate result register takes the sixteenth
+       iteration's outcome at the edge of the next load.
+     - vector sets at both settings; engine unit bench
+   * - R3-4
+     - With two engines at a spacing of 64, a codeword's mode or protocol
+       flag kept in one register until the queue write at 67 is overwritten
+       by the next codeword's start at 64 or its first beat at 66.
+     - minor
+     - The Timeline writes the flags to the queue at 64, with the mode taken
+       at the start; the tracker entries follow at 67.
+     - protocol run with starts back to back; CONTROL write before a start
+       in the modes run
+   * - R3-5
+     - The unit table and the memory table listed different contents for
+       the tracker's queue, and the queue's last read was given as 342 where
+       the output stage holds the status itself.
+     - minor
+     - The queue carries positions, flip patterns and flags; the deltas go
+       to the updater directly. Its span is 64 to 282 (two engines) or 338
+       (one engine), Forney's last input beat.
+     - spacing sweep at each setting's minimum spacing
+   * - R3-6
+     - The floorplan section gave one core and an engine band with engine 1
+       in the south half, without saying for which setting, and its core
+       of 163 x 102 um gives 55.5%, not 54%, for the stated areas.
+     - minor
+     - The floorplan section gives the core and the bands of the built
+       setting from its own scan netlist at 54%.
+     - floorplan check on the placed and final databases
+   * - R3-7
+     - "A new codeword at the minimum spacing without a gap" leaves open
+       what a source at a 64-cycle rate gets from a one-engine block.
+     - minor
+     - The specification states the sustained rate, the 64 idle cycles in
+       every 128 with one engine, and that a start every 64 cycles loses
+       every second codeword to the guard.
+     - protocol run (starts at offsets 64 and 127 with one engine)

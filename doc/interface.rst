@@ -157,7 +157,7 @@ Fields not listed read as zero and ignore writes.
      - AXI
      - see fields
      - bit 0 CORE_RESET (the core domain is in reset), bits 9 to 8 the
-       number of engines (2)
+       number of key-equation engines that the block was built with (1 or 2)
    * - 0x10
      - CODEWORDS
      - RO

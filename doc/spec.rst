@@ -4,10 +4,14 @@ Barcoo-RSD specification
 Barcoo-RSD is a soft-decision Reed-Solomon decoder for the G.709 RS(255,239)
 code. It is a low-complexity Chase decoder with eight test vectors, built as
 one flat ASAP7 hard macro, ``barcoo_rsd``, with five SRAM macros, and it runs
-at 1.125 GHz (889 ps) at the SS corner. The chip places four instances between
-the line DSP's symbol demapper on the west and the deframer on the east. Each
+at 1.125 GHz (889 ps) at the SS corner. It sits between the line DSP's
+symbol demapper on the west and the deframer on the east. The block is built
+with one or two key-equation engines (see Engine count). With two engines an
 instance accepts one codeword every 64 cycles (35.9 Gb/s of code symbols) and
-returns it a constant 224 cycles after its first symbol.
+returns it a constant 224 cycles after its first symbol, and the chip places
+four instances. With one engine it accepts one codeword every 128 cycles
+(17.9 Gb/s) and returns it a constant 280 cycles after its first symbol, and
+the chip places eight.
 
 The decoding steps follow "Design Architecture and Implementation of a High
 Throughput Low Latency Reed-Solomon Decoder" (Vamshikrishna, Satyannarayana
@@ -80,8 +84,9 @@ flipped positions is F_v, and its syndromes are
    S^v_j = S_j + sum over set bits k of v of D_k,j.
 
 The syndrome updater visits the vectors in the Gray order 0, 1, 3, 2, 6, 7,
-5, 4, so that each step adds exactly one delta. Step s of that order goes to
-engine s mod 2.
+5, 4, so that each step adds exactly one delta. With two engines, step s of
+that order goes to engine s mod 2. With one engine, every step goes to that
+engine, one step every 16 cycles.
 
 Key equation (RiBM)
 ~~~~~~~~~~~~~~~~~~~
@@ -179,14 +184,21 @@ beat inside the slot belongs to that codeword. A beat inside the slot with
 ``in_valid`` low is taken as a zero beat (symbols and reliabilities 0, weak
 index 0), and a start flag inside the slot is ignored. Either marks the
 codeword as a protocol error, so it is output with ``out_fail`` set and its
-hard decisions, as received, passed through. A start is accepted in any cycle
-after the slot of the previous accepted start, so starts can be 64 cycles or
-more apart. A beat with ``in_valid`` high outside every slot, and with no
-start, belongs to no codeword: it is dropped and counted. So are the beats
-that follow an ignored start beyond the end of the slot, and the beats of a
-codeword that a core reset discarded. ``in_valid`` can be low between
-codewords for any number of cycles. ``in_start`` with ``in_valid`` low
-outside a slot is ignored and not counted.
+hard decisions, as received, passed through.
+
+A start is accepted when it comes at least the minimum spacing after the
+previous accepted start: 64 cycles with two engines and 128 with one. With two
+engines that is any cycle after the slot. With one engine the 64 cycles that
+follow a slot are a guard, and a start sampled in the guard is dropped. It
+belongs to no codeword, so it counts as a dropped beat, and so do the beats
+that follow it up to the next accepted start. The codeword whose slot came
+before the guard is not affected. A beat with ``in_valid`` high outside every
+slot, and with no start, belongs to no codeword: it is dropped and counted.
+So are the beats that follow an ignored start beyond the end of the slot,
+and the beats of a codeword that a core reset discarded. ``in_valid`` can be
+low between codewords for any number of cycles. ``in_start`` with
+``in_valid`` low outside a slot is ignored and not counted. A core reset ends
+a slot and a guard, so the first start after it is accepted.
 
 The output carries the same framing, with ``out_start`` on the first beat and
 ``out_valid`` high on all 64 beats. The status fields are valid with
@@ -196,19 +208,59 @@ The output carries the same framing, with ``out_start`` on the first beat and
 Latency and throughput
 ----------------------
 
-The latency is 224 cycles for every codeword, whatever its errors, mode or
-status: ``out_start`` is high exactly 224 cycles after the cycle in which the
-codeword's ``in_start`` was sampled. The block accepts a new codeword every
-64 cycles without a gap, so the throughput is one codeword per 64 cycles,
-255 x 8 bits x 1.125 GHz / 64 = 35.9 Gb/s.
+The latency is one constant for every codeword, whatever its errors, mode
+or status: ``out_start`` is high exactly that many cycles after the cycle in
+which the codeword's ``in_start`` was sampled. The sustained rate is one
+start every minimum spacing. With two engines the input stream then has no
+idle cycle. With one engine it is idle for 64 of every 128 cycles, and a
+source that starts a codeword every 64 cycles loses every second one to the
+guard (see Framing).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Engines
+     - Minimum spacing
+     - Throughput
+     - Latency
+     - Limit
+   * - 2
+     - 64 cycles
+     - 255 x 8 bits x 1.125 GHz / 64 = 35.9 Gb/s
+     - 224 cycles
+     - 240 cycles
+   * - 1
+     - 128 cycles
+     - 17.9 Gb/s
+     - 280 cycles
+     - 304 cycles
+
+With one engine the last of the eight steps loads at 66 + 7 x 16 = 178
+instead of 66 + 7 x 8 = 122, so its result is valid at 195 instead of 139.
+Every step from the Chien pass on moves by those 56 cycles. Nothing in the
+latency depends on the data, the mode or the spacing, so 280 is also the
+worst case, 24 cycles under the limit.
+
+Engine count
+------------
+
+The number of key-equation engines, ``NUM_ENGINES``, is fixed when the block
+is built, by the define ``BARCOO_NUM_ENGINES`` (1 or 2), which design.json
+and the flow pass to every tool that reads the RTL. It is the block's sizing
+parameter, because an engine is about 8,400 cells. Both settings are built
+from the same source and pass the same testbench. STATUS bits 9 to 8 (see
+:doc:`interface`) give the count that the block was built with.
 
 Units and pipeline
 ------------------
 
-Every unit runs at fixed offsets from its codeword's start, and each unit
-handles one codeword at a time for at most 64 cycles. Starts are at least 64
-cycles apart, so no unit is ever asked to take two codewords at once, and the
-latency can't depend on the data.
+Every unit runs at fixed offsets from its codeword's start and handles one
+codeword at a time. Most units hold a codeword for at most 64 cycles. The
+updater and the tracker's delta registers hold it from offset 65 (67 for the
+deltas) to the last engine load, at 122 with two engines and 178 with one,
+and the engines work on it from 66 to that load. Starts are at least the
+minimum spacing apart, so no unit is ever asked to take two codewords at
+once, and the latency can't depend on the data.
 
 .. list-table::
    :header-rows: 1
@@ -225,14 +277,17 @@ latency can't depend on the data.
    * - weak-symbol tracker
      - ``u_tracker``
      - three least reliable positions, their patterns, reliabilities and
-       deltas, and a four-codeword queue of them for the later units
+       deltas; a four-codeword queue carries the positions, the patterns and
+       the codeword's flags to the Chien counters, the winner select, Forney
+       and the output stage
    * - syndrome updater
      - ``u_updater``
      - Gray-order steps, one delta addition each
    * - key-equation engines
-     - ``u_engine0``, ``u_engine1``
-     - RiBM, 25 elements; engine 0 takes steps 0, 2, 4, 6, engine 1 steps
-       1, 3, 5, 7, eight cycles later
+     - ``u_engine0``, and ``u_engine1`` with two engines
+     - RiBM, 25 elements; with two engines, engine 0 takes steps 0, 2, 4, 6
+       and engine 1 steps 1, 3, 5, 7, eight cycles later; with one engine,
+       ``u_engine0`` takes all eight steps
    * - candidate store
      - ``u_store``
      - three 32x46 SRAMs as one 32 x 138 store: each candidate's locator
@@ -266,58 +321,96 @@ Offsets count in cycles from the cycle in which ``in_start`` is sampled. The
 input stage registers the ports, so beat b of the codeword reaches the units
 in cycle 1 + b. The sequencer runs a timer for each codeword in flight and
 starts every step below at its offset, so a codeword's steps never depend on
-its data or on its neighbours.
+its data or on its neighbours. The steps up to the first engine load are
+the same at both settings. The engine steps follow the formulas in the
+table, and every step from the Chien pass on is 56 cycles later with one
+engine.
 
 .. list-table::
    :header-rows: 1
 
-   * - Offset
-     - Step
-   * - 0
-     - ``in_start`` sampled, together with the CONTROL mode
-   * - 1 to 64
-     - beats reach the syndrome unit and the tracker
-   * - 3 to 66
-     - two beats a word written to both delay buffers, in write slots
-   * - 65
-     - syndromes registered, updater starts
-   * - 66
-     - engine 0 loads test vector 0
-   * - 67
-     - tracker entries and deltas registered and queued with the
-       codeword's flags
-   * - 74
-     - engine 1 loads its first test vector
-   * - 83 to 139
-     - step s finishes in cycle 83 + 8s, loads its Chien counter's shadow
-       registers and is written to the store
-   * - 136
-     - reliability read stream starts
-   * - 140
-     - the eight Chien passes start in lockstep
-   * - 141 to 204
-     - beats of the Chien pass
-   * - 206
-     - root counts and metrics final, winner select starts
-   * - 209
-     - winner decided
-   * - 214
-     - hard-decision read stream starts
-   * - 216
-     - the winner's polynomials are read from the store
-   * - 218
-     - Forney loads the winner
-   * - 219 to 282
-     - beats into Forney
-   * - 223 to 286
-     - corrected beats out of Forney
-   * - 224
-     - ``out_start`` and the first output beat
+   * - Step
+     - Two engines
+     - One engine
+   * - ``in_start`` sampled, together with the CONTROL mode
+     - 0
+     - 0
+   * - beats reach the syndrome unit and the tracker
+     - 1 to 64
+     - 1 to 64
+   * - two beats a word written to both delay buffers, in write slots
+     - 3 to 66
+     - 3 to 66
+   * - syndromes registered, updater starts
+     - 65
+     - 65
+   * - engine 0 loads test vector 0
+     - 66
+     - 66
+   * - the codeword's flags (mode from offset 0, protocol error from the
+       64 beats) written to the tracker queue
+     - 64
+     - 64
+   * - tracker entries and deltas registered, entries written to the queue
+     - 67
+     - 67
+   * - engine loads for steps 1 to 7
+     - 66 + 8s (engine s mod 2)
+     - 66 + 16s
+   * - step s finishes, loads its Chien counter's shadow registers and is
+       written to the store
+     - 83 + 8s, 83 to 139
+     - 83 + 16s, 83 to 195
+   * - reliability read stream starts
+     - 136
+     - 192
+   * - the eight Chien passes start in lockstep
+     - 140
+     - 196
+   * - beats of the Chien pass
+     - 141 to 204
+     - 197 to 260
+   * - root counts and metrics final, winner select starts
+     - 206
+     - 262
+   * - winner decided
+     - 209
+     - 265
+   * - hard-decision read stream starts
+     - 214
+     - 270
+   * - the winner's polynomials are read from the store
+     - 216
+     - 272
+   * - Forney loads the winner
+     - 218
+     - 274
+   * - beats into Forney
+     - 219 to 282
+     - 275 to 338
+   * - corrected beats out of Forney
+     - 223 to 286
+     - 279 to 342
+   * - ``out_start`` and the first output beat
+     - 224
+     - 280
+
+An engine takes a load in cycle 66 + 8s (two engines) or 66 + 16s (one
+engine): at the end of that cycle its 25 elements start from the step's
+syndromes. The next 15 edges run iterations 1 to 15. At the 16th edge the
+result register takes the outcome of the sixteenth iteration straight from
+the elements' inputs, and at the same edge the elements take the next load.
+The result register is separate from the elements, so it is valid from
+cycle 83 + 16s (one engine) and holds until the engine's next result,
+16 cycles later.
 
 The winner is decided seven cycles before the store read. These cycles are
-padding that holds the latency at 224, and they are the margin for pipeline
-stages that timing closure may add to the Chien counters, the winner select
-or Forney.
+padding that holds the latency constant, and they are the margin for
+pipeline stages that timing closure may add to the Chien counters, the
+winner select or Forney.
+
+Memory and unit schedules
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The two delay buffers alternate between write slots and read slots, one
 cycle each, whatever the codeword spacing. The input stage presents a word
@@ -325,14 +418,66 @@ for two cycles, so a word is written in the first write slot, at most one
 cycle late. A read stream issues its 32 reads in read slots. Word w is read in
 cycle S + 1 + 2w or S + 2 + 2w after the stream starts in cycle S, and both
 cases leave it in the wrapper's output register in cycle S + 4 + 2w, where
-the beats are taken.
+the beats are taken. Each buffer has one read stream a codeword, 64 cycles
+long, and the streams of two codewords are at least the minimum spacing
+apart, which is never less than 64 cycles. So a read stream never meets
+another on the same buffer, and every read slot that a stream needs is free.
 
 The candidate store takes eight writes and one read per codeword. The read
 always wins, and a write that meets it waits one cycle. An engine holds its
-result for 16 cycles, so the write still finds its data. The store holds four
-codewords, addressed by the low two bits of the codeword tag and the test
+result until its next result, 16 cycles later, so the write still finds its
+data. Reads are at least the minimum spacing apart and writes at least 8
+cycles apart (16 with one engine), so no write waits twice. The store holds
+four codewords, addressed by the low two bits of the codeword tag and the test
 vector, and the delay buffers hold eight, addressed by the three-bit tag and
 the word.
+
+No memory slot is reused while its codeword still needs it. The table gives,
+for each store, the offsets at which a codeword first writes and last reads
+it, and the earliest offset at which a later codeword with the same slot
+writes it again, at the minimum spacing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Store
+     - Depth
+     - Two engines: used / rewritten
+     - One engine: used / rewritten
+   * - candidate store
+     - 4 codewords
+     - 83 to 216 / 4 x 64 + 83 = 339
+     - 83 to 272 / 4 x 128 + 83 = 595
+   * - delay buffers
+     - 8 codewords
+     - 3 to 282 / 8 x 64 + 3 = 515
+     - 3 to 338 / 8 x 128 + 3 = 1027
+   * - tracker queue (positions, flip patterns, flags)
+     - 4 codewords
+     - 64 to 282 / 4 x 64 + 64 = 320
+     - 64 to 338 / 4 x 128 + 64 = 576
+   * - sequencer timers
+     - 4 codewords
+     - 0 to 222 / 4 x 64 = 256
+     - 0 to 278 / 4 x 128 = 512
+
+The output stage takes a codeword's status with its first beat and holds
+it, so the queue's last read is Forney's last input beat.
+
+The Chien counters load their shadow registers as each step finishes and
+copy them into the pass registers when the pass starts. The previous
+codeword's pass starts at offset 140 - 64 = 76 with two engines and
+196 - 128 = 68 with one, both before the first shadow load at 83, so a
+shadow is never overwritten before its pass has taken it. The engines take a
+load every 16 cycles. With one engine the last load of a codeword is at 178
+and the first load of the next at 128 + 66 = 194, 16 cycles later, which is
+the engine's own step length. With two engines the same holds for each
+engine (114 and 130, 122 and 138). The updater runs from offset 65 to 122
+(two engines) or 178 (one engine), before the next codeword's updater start
+at the minimum spacing plus 65. The Chien pass, winner select, Forney and
+output stage each take one codeword for 64 cycles or less, once a spacing.
+Larger spacings only move the previous codeword's steps earlier, so every
+argument above holds at any spacing of at least the minimum.
 
 Clocks, resets and modes
 ------------------------
