@@ -13,8 +13,10 @@
   "more_resets": [
     {"port": "axi_aresetn", "active": "low", "sync": true}
   ],
+  "defines": {"BARCOO_NUM_ENGINES": "1"},
   "bench": {
     "top": "barcoo_rsd_tb",
+    "defines": {"BARCOO_NUM_ENGINES": "1"},
     "files": ["tb/barcoo_ref_pkg.sv", "tb/barcoo_rsd_scoreboard_pkg.sv", "tb/barcoo_rsd_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
@@ -39,6 +41,6 @@
     "config": "flow/barcoo_rsd/config.tcl",
     "sdc": ["constraints/barcoo_rsd.func.sdc"]
   },
-  "goal": {"figure": "bench_cycles_per_codeword", "claimed": 64},
+  "goal": {"figure": "bench_cycles_per_codeword", "claimed": 128},
   "lineage": {"kind": "own", "documents": ["Design Architecture and Implementation of a High Throughput Low Latency Reed-Solomon Decoder"]}
 }

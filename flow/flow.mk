@@ -6,7 +6,14 @@ SHELL := /bin/bash
 
 YOSYS ?= yosys
 OPENROAD ?= openroad
-B := build/barcoo_rsd
+B ?= build/barcoo_rsd
+export BUILD_DIR := $(B)
+
+# The engine count comes from design.json unless the make line sets it. The
+# file that holds it changes only with its content, so that a stage reruns
+# only when the count changes.
+NUM_ENGINES ?= $(shell python3 -c 'import json;print(json.load(open("design.json"))["defines"]["BARCOO_NUM_ENGINES"])')
+export NUM_ENGINES
 RTL := $(sort $(wildcard rtl/*.sv))
 # The make rules themselves are left out of the stamps, so that a new rule
 # does not rerun every stage
@@ -48,7 +55,12 @@ define openroad_stage
 	$(OPENROAD) -no_splash -no_init -exit $(1) 2>&1 | tee $(B)/logs/$(2).log
 endef
 
-$(B)/1_synth.stamp: $(RTL) flow/synth.tcl flow/abc.script $(COMMON) FORCE
+$(B)/engines.txt: FORCE
+	@mkdir -p $(B)
+	@echo "NUM_ENGINES=$(NUM_ENGINES)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(B)/1_synth.stamp: $(RTL) $(B)/engines.txt flow/synth.tcl flow/abc.script $(COMMON) FORCE
 	$(stamp)
 $(B)/1_synth.v: $(B)/1_synth.stamp
 	$(YOSYS) -c flow/synth.tcl -q -l $(B)/logs/1_synth.log

@@ -2,7 +2,8 @@
 
 set stage $::env(IMAGE_STAGE)
 set picture $::env(IMAGE_FILE)
-read_db build/barcoo_rsd/$stage.odb
+source flow/barcoo_rsd/config.tcl
+read_db $build_dir/$stage.odb
 
 # Show cells, macros, pins and signal wires, without the supply mesh, fill
 # or names

@@ -13,7 +13,7 @@ foreach lib [concat $cell_libs $macro_libs] {
 }
 
 # Read the RTL
-read_slang --top $design --keep-hierarchy --ignore-assertions {*}$rtl_files
+read_slang --top $design --keep-hierarchy --ignore-assertions -D BARCOO_NUM_ENGINES=$num_engines {*}$rtl_files
 hierarchy -check -top $design
 
 # Optimize each module on its own so that instance names stay in cell names

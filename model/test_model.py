@@ -305,8 +305,11 @@ class ModeTest(ModelTest):
 
 
 class StreamTest(ModelTest):
+    ENGINES = 2
 
     def setUp(self):
+        self.latency = model.latency(self.ENGINES)
+        self.spacing = model.min_spacing(self.ENGINES)
         rng = random.Random(24)
         self.words = []
         for _ in range(3):
@@ -317,7 +320,7 @@ class StreamTest(ModelTest):
 
     def drive(self, schedule, cycles, rst_low=(), control=None, clear=None):
         # schedule: {cycle: (beat, start)}; returns outputs and counters per cycle
-        stream = model.StreamModel()
+        stream = model.StreamModel(self.ENGINES)
         outputs = []
         counters = []
         for cycle in range(cycles):
@@ -339,10 +342,10 @@ class StreamTest(ModelTest):
     def test_latency_and_back_to_back(self):
         schedule = {}
         for n in range(3):
-            self.codeword_at(schedule, 5 + 64 * n, self.words[n])
-        outputs, counters = self.drive(schedule, 5 + 64 * 3 + model.LATENCY + 10)
+            self.codeword_at(schedule, 5 + self.spacing * n, self.words[n])
+        outputs, counters = self.drive(schedule, 5 + self.spacing * 3 + self.latency + 10)
         for n in range(3):
-            first = 5 + 64 * n + model.LATENCY
+            first = 5 + self.spacing * n + self.latency
             data, fail, corrections, winner = model.decode_codeword(self.words[n])
             for b in range(64):
                 output = outputs[first + b]
@@ -350,8 +353,8 @@ class StreamTest(ModelTest):
                                                             corrections, winner))
             self.assertEqual(counters[first]["codewords"], n + 1)
             self.assertEqual(counters[first - 1]["codewords"], n)
-        self.assertEqual(outputs[5 + model.LATENCY - 1], model.IDLE_OUTPUT)
-        self.assertEqual(outputs[5 + 64 * 3 + model.LATENCY], model.IDLE_OUTPUT)
+        self.assertEqual(outputs[5 + self.latency - 1], model.IDLE_OUTPUT)
+        self.assertEqual(outputs[5 + self.spacing * 2 + self.latency + 64], model.IDLE_OUTPUT)
         self.assertEqual(counters[-1]["corrected"], 3)
         self.assertEqual(counters[-1]["dropped"], 0)
 
@@ -359,35 +362,36 @@ class StreamTest(ModelTest):
         schedule = {}
         self.codeword_at(schedule, 0, self.words[0])
         del schedule[10]
-        outputs, counters = self.drive(schedule, 300)
+        outputs, counters = self.drive(schedule, self.latency + 70)
         received = list(self.words[0])
         received[10] = 0
         data, _, _, _ = model.decode_codeword(received, model.BYPASS)
-        self.assertEqual(outputs[model.LATENCY], model.StreamOutput(1, 1, data[0], 1, 0, 0))
-        self.assertEqual([o.data for o in outputs[model.LATENCY:model.LATENCY + 64]], data)
+        self.assertEqual(outputs[self.latency], model.StreamOutput(1, 1, data[0], 1, 0, 0))
+        self.assertEqual([o.data for o in outputs[self.latency:self.latency + 64]], data)
         self.assertEqual((counters[-1]["failed"], counters[-1]["protocol"]), (1, 1))
 
     def test_start_inside_slot_and_stray_beats(self):
         schedule = {}
         self.codeword_at(schedule, 0, self.words[0])
         self.codeword_at(schedule, 40, self.words[1])
-        self.codeword_at(schedule, 104, self.words[2])
-        schedule[180] = (0x123, 0)
-        outputs, counters = self.drive(schedule, 104 + model.LATENCY + 70)
-        first = outputs[model.LATENCY]
+        third_start = self.spacing + 40
+        self.codeword_at(schedule, third_start, self.words[2])
+        schedule[third_start + 76] = (0x123, 0)
+        outputs, counters = self.drive(schedule, third_start + self.latency + 70)
+        first = outputs[self.latency]
         self.assertEqual((first.start, first.fail), (1, 1))
-        self.assertEqual(counters[103]["dropped"], 40)
-        self.assertEqual(counters[180]["dropped"], 41)
+        self.assertEqual(counters[third_start - 1]["dropped"], 40)
+        self.assertEqual(counters[third_start + 76]["dropped"], 41)
         starts = [cycle for cycle, output in enumerate(outputs) if output.start]
-        self.assertEqual(starts, [model.LATENCY, 104 + model.LATENCY])
+        self.assertEqual(starts, [self.latency, third_start + self.latency])
         data, fail, corrections, winner = model.decode_codeword(self.words[2])
-        third = outputs[104 + model.LATENCY]
+        third = outputs[third_start + self.latency]
         self.assertEqual(third, model.StreamOutput(1, 1, data[0], fail, corrections, winner))
         self.assertEqual(counters[-1]["protocol"], 1)
         self.assertEqual(counters[-1]["codewords"], 2)
 
     def test_start_without_valid_is_ignored(self):
-        stream = model.StreamModel()
+        stream = model.StreamModel(self.ENGINES)
         stream.step(in_valid=0, in_start=1)
         stream.step(in_valid=1, in_start=0, beat=5)
         self.assertEqual(stream.accepted, [])
@@ -396,39 +400,64 @@ class StreamTest(ModelTest):
     def test_reset_discards_codewords_in_flight(self):
         schedule = {}
         self.codeword_at(schedule, 0, self.words[0])
-        self.codeword_at(schedule, 64, self.words[1])
-        reset_cycles = set(range(model.LATENCY + 10, model.LATENCY + 12))
-        after = model.LATENCY + 12
+        self.codeword_at(schedule, self.spacing, self.words[1])
+        reset_cycles = set(range(self.latency + 10, self.latency + 12))
+        after = self.latency + 12
         self.codeword_at(schedule, after, self.words[2])
-        outputs, counters = self.drive(schedule, after + model.LATENCY + 70, rst_low=reset_cycles)
-        self.assertEqual(outputs[model.LATENCY + 9].valid, 1)
-        for cycle in range(model.LATENCY + 10, after + model.LATENCY):
+        outputs, counters = self.drive(schedule, after + self.latency + 70, rst_low=reset_cycles)
+        self.assertEqual(outputs[self.latency + 9].valid, 1)
+        for cycle in range(self.latency + 10, after + self.latency):
             self.assertEqual(outputs[cycle], model.IDLE_OUTPUT)
-        self.assertEqual(counters[model.LATENCY + 10]["codewords"], 0)
-        self.assertEqual(outputs[after + model.LATENCY].start, 1)
+        self.assertEqual(counters[self.latency + 10]["codewords"], 0)
+        self.assertEqual(outputs[after + self.latency].start, 1)
         self.assertEqual(counters[-1]["codewords"], 1)
 
     def test_clear_meets_increment(self):
         schedule = {}
         self.codeword_at(schedule, 0, self.words[0])
-        self.codeword_at(schedule, 64, self.words[1])
-        clear = {model.LATENCY: 0x1, 64 + model.LATENCY - 1: 0x1}
-        _, counters = self.drive(schedule, 64 + model.LATENCY + 2, clear=clear)
-        self.assertEqual(counters[model.LATENCY]["codewords"], 0)
-        self.assertEqual(counters[64 + model.LATENCY - 1]["codewords"], 0)
-        self.assertEqual(counters[64 + model.LATENCY]["codewords"], 1)
+        self.codeword_at(schedule, self.spacing, self.words[1])
+        second = self.spacing + self.latency
+        clear = {self.latency: 0x1, second - 1: 0x1}
+        _, counters = self.drive(schedule, second + 2, clear=clear)
+        self.assertEqual(counters[self.latency]["codewords"], 0)
+        self.assertEqual(counters[second - 1]["codewords"], 0)
+        self.assertEqual(counters[second]["codewords"], 1)
 
     def test_control_sampled_at_start(self):
         schedule = {}
         self.codeword_at(schedule, 0, self.words[0])
         control = {cycle: model.CONTROL_BYPASS for cycle in range(1, 64)}
-        outputs, counters = self.drive(schedule, model.LATENCY + 1, control=control)
+        outputs, counters = self.drive(schedule, self.latency + 1, control=control)
         data, fail, corrections, winner = model.decode_codeword(self.words[0])
-        self.assertEqual(outputs[model.LATENCY],
+        self.assertEqual(outputs[self.latency],
                          model.StreamOutput(1, 1, data[0], fail, corrections, winner))
-        outputs, _ = self.drive(schedule, model.LATENCY + 1, control={0: model.CONTROL_BYPASS})
+        outputs, _ = self.drive(schedule, self.latency + 1, control={0: model.CONTROL_BYPASS})
         bypassed, _, _, _ = model.decode_codeword(self.words[0], model.BYPASS)
-        self.assertEqual(outputs[model.LATENCY], model.StreamOutput(1, 1, bypassed[0], 0, 0, 0))
+        self.assertEqual(outputs[self.latency], model.StreamOutput(1, 1, bypassed[0], 0, 0, 0))
+
+
+class OneEngineStreamTest(StreamTest):
+    ENGINES = 1
+
+    def test_start_in_guard_is_dropped(self):
+        for offset in (64, 127):
+            schedule = {}
+            self.codeword_at(schedule, 0, self.words[0])
+            self.codeword_at(schedule, offset, self.words[1])
+            self.codeword_at(schedule, offset + 64, self.words[2])
+            outputs, counters = self.drive(schedule, offset + 64 + self.latency + 70)
+            starts = [cycle for cycle, output in enumerate(outputs) if output.start]
+            self.assertEqual(starts, [self.latency, offset + 64 + self.latency])
+            self.assertEqual(counters[offset + 63]["dropped"], 64)
+            data, fail, corrections, winner = model.decode_codeword(self.words[2])
+            self.assertEqual(outputs[offset + 64 + self.latency],
+                             model.StreamOutput(1, 1, data[0], fail, corrections, winner))
+            self.assertEqual(counters[-1]["protocol"], 0)
+
+    def test_figures(self):
+        self.assertEqual((self.latency, self.spacing), (280, 128))
+        engines = [engine for _, _, engine in model.schedule(1)]
+        self.assertEqual(engines, [0] * 8)
 
 
 class CaseFileTest(ModelTest):

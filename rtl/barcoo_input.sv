@@ -1,6 +1,8 @@
 // Input stage and framing
 
-module barcoo_input (
+module barcoo_input
+  import barcoo_pkg::*;
+(
   input  logic        clk,
   input  logic        rst_n,
 
@@ -59,6 +61,8 @@ module barcoo_input (
 
   logic        accept;
   logic        slot_next;
+  logic        guard_active;
+  logic        guard_next;
   logic        beat_error;
   logic        padding;
 
@@ -88,7 +92,7 @@ module barcoo_input (
   end
 
   // Classify the beat
-  assign accept = !slot_active && port_valid && port_start;
+  assign accept = !slot_active && !guard_active && port_valid && port_start;
   assign beat_valid = slot_active || accept;
   assign beat_first = accept;
   assign beat_index = slot_count;
@@ -99,8 +103,9 @@ module barcoo_input (
 
   // Flag a stray beat at the edge that samples it
   // The register block counts at that same edge, so the port goes through
-  // logic here instead of waiting for its register.
-  assign event_dropped = in_valid && !in_start && !slot_next;
+  // logic here instead of waiting for its register. A start in the guard
+  // after a slot is a stray beat too.
+  assign event_dropped = in_valid && !slot_next && !(in_start && !guard_next);
 
   // Zero the beats of a gap and the padding lane
   assign padding = slot_count == 6'd63;
@@ -133,6 +138,35 @@ module barcoo_input (
         next_tag <= next_tag + 3'd1;
       end
     end
+  end
+
+  // Hold off starts until the minimum spacing has passed
+  localparam int GUARD_CYCLES = MIN_SPACING - BEATS;
+
+  if (GUARD_CYCLES > 0) begin : g_guard
+    logic [5:0] guard_count;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        guard_active <= 1'b0;
+        guard_count <= '0;
+      end
+      else if (beat_last) begin
+        guard_active <= 1'b1;
+        guard_count <= '0;
+      end
+      else if (guard_active) begin
+        guard_count <= guard_count + 6'd1;
+        if (guard_count == 6'(GUARD_CYCLES - 1))
+          guard_active <= 1'b0;
+      end
+    end
+
+    assign guard_next = beat_last || (guard_active && (guard_count != 6'(GUARD_CYCLES - 1)));
+  end
+  else begin : g_no_guard
+    assign guard_active = 1'b0;
+    assign guard_next = 1'b0;
   end
 
   // Collect the codeword flags

@@ -1,5 +1,10 @@
 // Barcoo-RSD shared definitions
 
+// Engine count of the build, 1 or 2
+`ifndef BARCOO_NUM_ENGINES
+`define BARCOO_NUM_ENGINES 1
+`endif
+
 package barcoo_pkg;
 
   // Code parameters
@@ -13,8 +18,16 @@ package barcoo_pkg;
   localparam int NUM_TRACKED = 3;
   localparam int NUM_VECTORS = 8;
 
-  // Fixed decoder latency, in_start to out_start, in core cycles
-  localparam int LATENCY = 224;
+  // Engines, and the cycles between two steps of the updater
+  localparam int NUM_ENGINES = `BARCOO_NUM_ENGINES;
+  localparam int STEP_CYCLES = 2 * T_CORRECT / NUM_ENGINES;
+
+  // Minimum spacing of accepted starts, in core cycles
+  localparam int MIN_SPACING = NUM_VECTORS * STEP_CYCLES;
+
+  // Fixed decoder latency, in_start to out_start, in core cycles: 224 with
+  // two engines, and 56 more with one, whose last step ends that much later
+  localparam int LATENCY = 224 + (NUM_VECTORS - 1) * (STEP_CYCLES - 8);
 
   typedef logic [SYMBOL_BITS-1:0] symbol_t;
 

@@ -1,8 +1,8 @@
 // AXI4-Lite register block
 
-module barcoo_regs #(
-  parameter int NUM_ENGINES = 2
-) (
+module barcoo_regs
+  import barcoo_pkg::*;
+(
   // AXI4-Lite slave
   input  logic        axi_aclk,
   input  logic        axi_aresetn,

@@ -1,8 +1,8 @@
 // Barcoo-RSD top level
 
-module barcoo_rsd #(
-  parameter int NUM_ENGINES = 2
-) (
+module barcoo_rsd
+  import barcoo_pkg::*;
+(
   // Core clock, reset and scan
   input  logic        clk,
   input  logic        rst_n,
@@ -48,10 +48,22 @@ module barcoo_rsd #(
 );
 
 
-  // Build only the planned engine count
-  if (NUM_ENGINES != 2) begin : g_engine_check
-    $error("barcoo_rsd is built with NUM_ENGINES = 2 only");
+  // Build one or two engines
+  if (NUM_ENGINES < 1 || NUM_ENGINES > 2) begin : g_engine_check
+    $error("barcoo_rsd is built with one or two engines");
   end
+
+  // Engine that runs each test vector: step s of the Gray order goes to
+  // engine s mod NUM_ENGINES
+  function automatic int engine_of(input int vector);
+    int step;
+    step = 0;
+    for (int s = 0; s < NUM_VECTORS; s++) begin
+      if ((s ^ (s >> 1)) == vector)
+        step = s;
+    end
+    return step % NUM_ENGINES;
+  endfunction
 
   // Leave the scan chains to the flow
   assign scan_out = '0;
@@ -108,15 +120,15 @@ module barcoo_rsd #(
   logic [383:0] entry_delta;
 
   // Updater and engines
-  logic [1:0]   engine_load;
+  logic [NUM_ENGINES-1:0] engine_load;
   logic [127:0] load_syndromes;
   logic [2:0]   load_vector;
-  logic         result_valid [2];
-  logic [71:0]  result_lambda [2];
-  logic [63:0]  result_omega [2];
-  logic [4:0]   result_length [2];
-  logic [2:0]   result_vector [2];
-  logic [1:0]   result_tag [2];
+  logic         result_valid [NUM_ENGINES];
+  logic [71:0]  result_lambda [NUM_ENGINES];
+  logic [63:0]  result_omega [NUM_ENGINES];
+  logic [4:0]   result_length [NUM_ENGINES];
+  logic [2:0]   result_vector [NUM_ENGINES];
+  logic [1:0]   result_tag [NUM_ENGINES];
 
   // Chien pass
   logic         rel_beat_active;
@@ -301,36 +313,33 @@ module barcoo_rsd #(
   );
 
   // Key-equation engine 1
-  barcoo_engine u_engine1 (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .scan_en        (scan_en),
-    .load           (engine_load[1]),
-    .load_syndromes (load_syndromes),
-    .load_vector    (load_vector),
-    .load_tag       (updater_tag),
-    .result_valid   (result_valid[1]),
-    .result_lambda  (result_lambda[1]),
-    .result_omega   (result_omega[1]),
-    .result_length  (result_length[1]),
-    .result_vector  (result_vector[1]),
-    .result_tag     (result_tag[1])
-  );
+  if (NUM_ENGINES == 2) begin : g_engine1
+    barcoo_engine u_engine1 (
+      .clk            (clk),
+      .rst_n          (rst_n),
+      .scan_en        (scan_en),
+      .load           (engine_load[1]),
+      .load_syndromes (load_syndromes),
+      .load_vector    (load_vector),
+      .load_tag       (updater_tag),
+      .result_valid   (result_valid[1]),
+      .result_lambda  (result_lambda[1]),
+      .result_omega   (result_omega[1]),
+      .result_length  (result_length[1]),
+      .result_vector  (result_vector[1]),
+      .result_tag     (result_tag[1])
+    );
+  end
 
   // Candidate store
   barcoo_store u_store (
     .clk            (clk),
     .rst_n          (rst_n),
-    .result0_valid  (result_valid[0]),
-    .result0_tag    (result_tag[0]),
-    .result0_vector (result_vector[0]),
-    .result0_lambda (result_lambda[0]),
-    .result0_omega  (result_omega[0]),
-    .result1_valid  (result_valid[1]),
-    .result1_tag    (result_tag[1]),
-    .result1_vector (result_vector[1]),
-    .result1_lambda (result_lambda[1]),
-    .result1_omega  (result_omega[1]),
+    .result_valid   (result_valid),
+    .result_tag     (result_tag),
+    .result_vector  (result_vector),
+    .result_lambda  (result_lambda),
+    .result_omega   (result_omega),
     .read_en        (store_read),
     .read_tag       (store_tag),
     .read_vector    (winner),
@@ -354,9 +363,9 @@ module barcoo_rsd #(
     .clk           (clk),
     .rst_n         (rst_n),
     .scan_en       (scan_en),
-    .shadow_load   (result_valid[0] && (result_vector[0] == 3'd0)),
-    .shadow_lambda (result_lambda[0]),
-    .shadow_length (result_length[0]),
+    .shadow_load   (result_valid[engine_of(0)] && (result_vector[engine_of(0)] == 3'd0)),
+    .shadow_lambda (result_lambda[engine_of(0)]),
+    .shadow_length (result_length[engine_of(0)]),
     .pass_start    (pass_start),
     .beat_active   (rel_beat_active),
     .lane_valid    (rel_lane_valid),
@@ -373,9 +382,9 @@ module barcoo_rsd #(
     .clk           (clk),
     .rst_n         (rst_n),
     .scan_en       (scan_en),
-    .shadow_load   (result_valid[1] && (result_vector[1] == 3'd1)),
-    .shadow_lambda (result_lambda[1]),
-    .shadow_length (result_length[1]),
+    .shadow_load   (result_valid[engine_of(1)] && (result_vector[engine_of(1)] == 3'd1)),
+    .shadow_lambda (result_lambda[engine_of(1)]),
+    .shadow_length (result_length[engine_of(1)]),
     .pass_start    (pass_start),
     .beat_active   (rel_beat_active),
     .lane_valid    (rel_lane_valid),
@@ -392,9 +401,9 @@ module barcoo_rsd #(
     .clk           (clk),
     .rst_n         (rst_n),
     .scan_en       (scan_en),
-    .shadow_load   (result_valid[1] && (result_vector[1] == 3'd2)),
-    .shadow_lambda (result_lambda[1]),
-    .shadow_length (result_length[1]),
+    .shadow_load   (result_valid[engine_of(2)] && (result_vector[engine_of(2)] == 3'd2)),
+    .shadow_lambda (result_lambda[engine_of(2)]),
+    .shadow_length (result_length[engine_of(2)]),
     .pass_start    (pass_start),
     .beat_active   (rel_beat_active),
     .lane_valid    (rel_lane_valid),
@@ -411,9 +420,9 @@ module barcoo_rsd #(
     .clk           (clk),
     .rst_n         (rst_n),
     .scan_en       (scan_en),
-    .shadow_load   (result_valid[0] && (result_vector[0] == 3'd3)),
-    .shadow_lambda (result_lambda[0]),
-    .shadow_length (result_length[0]),
+    .shadow_load   (result_valid[engine_of(3)] && (result_vector[engine_of(3)] == 3'd3)),
+    .shadow_lambda (result_lambda[engine_of(3)]),
+    .shadow_length (result_length[engine_of(3)]),
     .pass_start    (pass_start),
     .beat_active   (rel_beat_active),
     .lane_valid    (rel_lane_valid),
@@ -430,9 +439,9 @@ module barcoo_rsd #(
     .clk           (clk),
     .rst_n         (rst_n),
     .scan_en       (scan_en),
-    .shadow_load   (result_valid[1] && (result_vector[1] == 3'd4)),
-    .shadow_lambda (result_lambda[1]),
-    .shadow_length (result_length[1]),
+    .shadow_load   (result_valid[engine_of(4)] && (result_vector[engine_of(4)] == 3'd4)),
+    .shadow_lambda (result_lambda[engine_of(4)]),
+    .shadow_length (result_length[engine_of(4)]),
     .pass_start    (pass_start),
     .beat_active   (rel_beat_active),
     .lane_valid    (rel_lane_valid),
@@ -449,9 +458,9 @@ module barcoo_rsd #(
     .clk           (clk),
     .rst_n         (rst_n),
     .scan_en       (scan_en),
-    .shadow_load   (result_valid[0] && (result_vector[0] == 3'd5)),
-    .shadow_lambda (result_lambda[0]),
-    .shadow_length (result_length[0]),
+    .shadow_load   (result_valid[engine_of(5)] && (result_vector[engine_of(5)] == 3'd5)),
+    .shadow_lambda (result_lambda[engine_of(5)]),
+    .shadow_length (result_length[engine_of(5)]),
     .pass_start    (pass_start),
     .beat_active   (rel_beat_active),
     .lane_valid    (rel_lane_valid),
@@ -468,9 +477,9 @@ module barcoo_rsd #(
     .clk           (clk),
     .rst_n         (rst_n),
     .scan_en       (scan_en),
-    .shadow_load   (result_valid[0] && (result_vector[0] == 3'd6)),
-    .shadow_lambda (result_lambda[0]),
-    .shadow_length (result_length[0]),
+    .shadow_load   (result_valid[engine_of(6)] && (result_vector[engine_of(6)] == 3'd6)),
+    .shadow_lambda (result_lambda[engine_of(6)]),
+    .shadow_length (result_length[engine_of(6)]),
     .pass_start    (pass_start),
     .beat_active   (rel_beat_active),
     .lane_valid    (rel_lane_valid),
@@ -487,9 +496,9 @@ module barcoo_rsd #(
     .clk           (clk),
     .rst_n         (rst_n),
     .scan_en       (scan_en),
-    .shadow_load   (result_valid[1] && (result_vector[1] == 3'd7)),
-    .shadow_lambda (result_lambda[1]),
-    .shadow_length (result_length[1]),
+    .shadow_load   (result_valid[engine_of(7)] && (result_vector[engine_of(7)] == 3'd7)),
+    .shadow_lambda (result_lambda[engine_of(7)]),
+    .shadow_length (result_length[engine_of(7)]),
     .pass_start    (pass_start),
     .beat_active   (rel_beat_active),
     .lane_valid    (rel_lane_valid),

@@ -38,7 +38,8 @@ module barcoo_sequencer (
   localparam int LATENCY = barcoo_pkg::LATENCY;
   localparam int BEAT_FIRST = 1;
   localparam int SYNDROME_LATENCY = 1;
-  localparam int STEP_CYCLES = 8;
+  localparam int STEP_CYCLES = barcoo_pkg::STEP_CYCLES;
+  localparam int MIN_SPACING = barcoo_pkg::MIN_SPACING;
   localparam int ENGINE_LATENCY = 17;
   localparam int CHIEN_LATENCY = 66;
   localparam int WINNER_LATENCY = 3;
@@ -65,18 +66,18 @@ module barcoo_sequencer (
     $error("decoder chain is longer than LATENCY");
   end
 
-  if (OUTPUT_AT - BEAT_FIRST >= 4 * 64) begin : g_timer_check
+  if (OUTPUT_AT - BEAT_FIRST >= 4 * MIN_SPACING) begin : g_timer_check
     $error("four codeword timers are not enough");
   end
 
   logic [3:0]      timer_active;
-  logic [3:0][7:0] timer_count;
+  logic [3:0][8:0] timer_count;
   logic [3:0]      timer_high;
 
   // Run one timer per codeword in flight
   // A timer counts the offset of its codeword and stops after the output
-  // step. Starts are at least 64 cycles apart, so a timer is free again long
-  // before its tag comes round.
+  // step. Starts are at least the minimum spacing apart, so a timer is free
+  // again long before its tag comes round.
   for (genvar slot = 0; slot < 4; slot++) begin : g_timer
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -85,18 +86,18 @@ module barcoo_sequencer (
       else if (start && (start_tag[1:0] == slot)) begin
         timer_active[slot] <= 1'b1;
       end
-      else if (timer_count[slot] == 8'(TIMER_END)) begin
+      else if (timer_count[slot] == 9'(TIMER_END)) begin
         timer_active[slot] <= 1'b0;
       end
     end
 
     always_ff @(posedge clk) begin
       if (start && (start_tag[1:0] == slot)) begin
-        timer_count[slot] <= 8'(BEAT_FIRST + 1);
+        timer_count[slot] <= 9'(BEAT_FIRST + 1);
         timer_high[slot] <= start_tag[2];
       end
       else if (timer_active[slot]) begin
-        timer_count[slot] <= timer_count[slot] + 8'd1;
+        timer_count[slot] <= timer_count[slot] + 9'd1;
       end
     end
   end
@@ -105,13 +106,13 @@ module barcoo_sequencer (
   function automatic logic [3:0] step_due(
     input int              offset,
     input logic [3:0]      active,
-    input logic [3:0][7:0] count,
+    input logic [3:0][8:0] count,
     input logic [3:0]      high
   );
     logic [3:0] due;
     due = '0;
     for (int slot = 0; slot < 4; slot++) begin
-      if (active[slot] && (count[slot] == 8'(offset - 1))) begin
+      if (active[slot] && (count[slot] == 9'(offset - 1))) begin
         due[0] = 1'b1;
         due[3:1] = {high[slot], 2'(slot)};
       end

@@ -1,20 +1,17 @@
 // Candidate store
 
-module barcoo_store (
+module barcoo_store
+  import barcoo_pkg::*;
+(
   input  logic         clk,
   input  logic         rst_n,
 
   // Engine results
-  input  logic         result0_valid,
-  input  logic [1:0]   result0_tag,
-  input  logic [2:0]   result0_vector,
-  input  logic [71:0]  result0_lambda,
-  input  logic [63:0]  result0_omega,
-  input  logic         result1_valid,
-  input  logic [1:0]   result1_tag,
-  input  logic [2:0]   result1_vector,
-  input  logic [71:0]  result1_lambda,
-  input  logic [63:0]  result1_omega,
+  input  logic         result_valid [NUM_ENGINES],
+  input  logic [1:0]   result_tag [NUM_ENGINES],
+  input  logic [2:0]   result_vector [NUM_ENGINES],
+  input  logic [71:0]  result_lambda [NUM_ENGINES],
+  input  logic [63:0]  result_omega [NUM_ENGINES],
 
   // Winner read, data two cycles later
   input  logic         read_en,
@@ -24,12 +21,9 @@ module barcoo_store (
   output logic [63:0]  read_omega
 );
 
-  logic         request0;
-  logic         request1;
-  logic         grant0;
-  logic         grant1;
-  logic         pending0;
-  logic         pending1;
+  logic [NUM_ENGINES-1:0] request;
+  logic [NUM_ENGINES-1:0] grant;
+  logic [NUM_ENGINES-1:0] pending;
 
   logic         write_en;
   logic [4:0]   write_addr;
@@ -37,37 +31,44 @@ module barcoo_store (
   logic [4:0]   read_addr;
   logic [137:0] read_data;
 
-  // Let the read win and hold a write back
+  // Let the read win and hold a write back, engine 0 ahead of engine 1
   // An engine holds its result for 16 cycles, so a write that waits one
   // cycle still finds its data.
-  assign request0 = result0_valid || pending0;
-  assign request1 = result1_valid || pending1;
-  assign grant0 = request0 && !read_en;
-  assign grant1 = request1 && !request0 && !read_en;
+  for (genvar engine = 0; engine < NUM_ENGINES; engine++) begin : g_request
+    assign request[engine] = result_valid[engine] || pending[engine];
+  end
+
+  assign grant[0] = request[0] && !read_en;
+
+  if (NUM_ENGINES == 2) begin : g_second_grant
+    assign grant[1] = request[1] && !request[0] && !read_en;
+  end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      pending0 <= 1'b0;
-      pending1 <= 1'b0;
-    end
-    else begin
-      pending0 <= request0 && !grant0;
-      pending1 <= request1 && !grant1;
-    end
+    if (!rst_n)
+      pending <= '0;
+    else
+      pending <= request & ~grant;
   end
 
   // Select the write
-  assign write_en = grant0 || grant1;
+  assign write_en = |grant;
 
-  always_comb begin
-    if (grant0) begin
-      write_addr = {result0_tag, result0_vector};
-      write_data = {2'b00, result0_omega, result0_lambda};
+  if (NUM_ENGINES == 2) begin : g_second_write
+    always_comb begin
+      if (grant[0]) begin
+        write_addr = {result_tag[0], result_vector[0]};
+        write_data = {2'b00, result_omega[0], result_lambda[0]};
+      end
+      else begin
+        write_addr = {result_tag[1], result_vector[1]};
+        write_data = {2'b00, result_omega[1], result_lambda[1]};
+      end
     end
-    else begin
-      write_addr = {result1_tag, result1_vector};
-      write_data = {2'b00, result1_omega, result1_lambda};
-    end
+  end
+  else begin : g_one_write
+    assign write_addr = {result_tag[0], result_vector[0]};
+    assign write_data = {2'b00, result_omega[0], result_lambda[0]};
   end
 
   assign read_addr = {read_tag, read_vector};

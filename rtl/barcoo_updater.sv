@@ -8,22 +8,21 @@ module barcoo_updater
   input  logic         start,
   input  logic [127:0] syndromes,
   input  logic [383:0] entry_delta,
-  output logic [1:0]   load,
+  output logic [NUM_ENGINES-1:0] load,
   output logic [127:0] load_syndromes,
   output logic [2:0]   load_vector
 );
 
   localparam int UPDATER_LATENCY = 1;
-  localparam int STEP_CYCLES = 8;
 
   logic       running;
   logic [2:0] step;
-  logic [2:0] phase;
+  logic [3:0] phase;
   logic [2:0] next_step;
   logic       step_due;
 
   assign next_step = step + 3'd1;
-  assign step_due = running && (phase == 3'(STEP_CYCLES - 1)) && (step != 3'(NUM_VECTORS - 1));
+  assign step_due = running && (phase == 4'(STEP_CYCLES - 1)) && (step != 3'(NUM_VECTORS - 1));
 
   // Count steps and cycles within a step
   always_ff @(posedge clk) begin
@@ -36,8 +35,9 @@ module barcoo_updater
       step <= '0;
       phase <= '0;
     end else if (running) begin
-      phase <= phase + 3'd1;
-      if (phase == 3'(STEP_CYCLES - 1)) begin
+      phase <= phase + 4'd1;
+      if (phase == 4'(STEP_CYCLES - 1)) begin
+        phase <= '0;
         step <= next_step;
         running <= step_due;
       end
@@ -68,13 +68,19 @@ module barcoo_updater
     end
   end
 
+  // Hand step s to engine s mod NUM_ENGINES
+  function automatic logic [NUM_ENGINES-1:0] engine_select(input logic [2:0] step_index);
+    engine_select = '0;
+    engine_select[int'(step_index) % NUM_ENGINES] = 1'b1;
+  endfunction
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       load <= '0;
     end else if (start) begin
-      load <= 2'b01;
+      load <= engine_select(3'd0);
     end else if (step_due) begin
-      load <= next_step[0] ? 2'b10 : 2'b01;
+      load <= engine_select(next_step);
     end else begin
       load <= '0;
     end

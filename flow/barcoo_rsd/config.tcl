@@ -2,7 +2,23 @@
 
 set design barcoo_rsd
 set build_dir build/barcoo_rsd
+if {[info exists ::env(BUILD_DIR)]} {
+  set build_dir $::env(BUILD_DIR)
+}
 set threads 8
+if {[info exists ::env(FLOW_THREADS)]} {
+  set threads $::env(FLOW_THREADS)
+}
+
+# Engine count, from the make line or else design.json
+if {[info exists ::env(NUM_ENGINES)]} {
+  set num_engines $::env(NUM_ENGINES)
+} else {
+  package require json
+  set channel [open design.json]
+  set num_engines [dict get [json::json2dict [read $channel]] defines BARCOO_NUM_ENGINES]
+  close $channel
+}
 
 # Synthesis
 set rtl_files [concat rtl/barcoo_pkg.sv [lsearch -all -inline -not [lsort [glob rtl/*.sv]] rtl/barcoo_pkg.sv]]
@@ -23,7 +39,10 @@ set region_limit 0.75
 
 # Units by band from west to east
 set west_units {u_syndrome u_input u_updater u_tracker u_queue}
-set engine_units {u_engine0 u_engine1}
+set engine_units {u_engine0}
+if {$num_engines == 2} {
+  set engine_units {u_engine0 g_engine1.u_engine1}
+}
 set chien_units {u_chien0 u_chien1 u_chien2 u_chien3 u_chien4 u_chien5 u_chien6 u_chien7 u_winner}
 set east_units {u_forney u_output}
 set south_units {u_regs}
