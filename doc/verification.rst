@@ -8,6 +8,31 @@ It is written from :doc:`spec` and :doc:`interface` alone. It uses no DPI,
 writes no files, sets no parameters and does not look inside the design. A run
 passes when its last line is ``BENCH PASS``.
 
+The bench takes the engine count from the define ``BARCOO_NUM_ENGINES``, the
+same one that builds the block, and every run works at both settings with
+that setting's rules:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``BARCOO_NUM_ENGINES``
+     - Minimum start spacing
+     - Latency
+     - STATUS bits 9 to 8
+   * - 2
+     - 64 cycles
+     - 224 cycles
+     - 2
+   * - 1
+     - 128 cycles
+     - 280 cycles
+     - 1
+
+A run fails at its start when the define is missing or is neither 1 nor 2.
+Note that the design package gives the define its own default when no tool
+sets it, and it is compiled ahead of the bench, so a build without the define
+runs at that default instead of failing.
+
 Running the bench
 -----------------
 
@@ -30,14 +55,16 @@ alphabetical order) after the design package and the RTL:
 
 ::
 
-   verilator --binary --timing -j 2 -Wno-fatal --top-module barcoo_rsd_tb \
-     rtl/barcoo_pkg.sv <other rtl/*.sv> tb/models/*.sv tb/*.sv
+   verilator --binary --timing -j 4 -Wno-fatal --top-module barcoo_rsd_tb \
+     -DBARCOO_NUM_ENGINES=2 rtl/barcoo_pkg.sv <other rtl/*.sv> \
+     tb/models/*.sv tb/*.sv
    obj_dir/Vbarcoo_rsd_tb +test=workload +period_ns=0.889
 
-Run it from the project's root, because the ``vectors`` run reads
-``tests/cases/``. ``+seed=N`` changes the random stimulus (default 1). The
-nine runs together take about 4 s of simulation on the RTL, and the build
-about a minute.
+Give the define the value that the block is built with (``make bench
+NUM_ENGINES=1`` for one engine). Run the bench from the project's root,
+because the ``vectors`` run reads ``tests/cases/``. ``+seed=N`` changes the
+random stimulus (default 1). The nine runs together take about 4 s of
+simulation on the RTL at either setting, and the build about a minute.
 
 The bench's timescale is 1 ns with 1 ps precision. ``+period_ns`` sets the
 core clock, whose high phase is the period halved and rounded down to a whole
@@ -50,6 +77,9 @@ cycles. ``scan_in`` stays at 0, and so does ``scan_en`` except in the
 Runs
 ----
 
+Every run sends its codewords at least the minimum spacing apart, unless it
+means to start one early, and checks the latency and spacing of its setting.
+
 .. list-table::
    :header-rows: 1
 
@@ -57,36 +87,44 @@ Runs
      - Stimulus
      - Checked on top of the per-cycle checks
    * - ``+test=workload``
-     - 300 codewords back to back, 0 to 12 errors each, reliabilities biased
-       low on the errors, a counter read about every 600 cycles
-     - the gap between every two ``out_start`` (64 cycles), the counters at
-       the end; prints ``FIGURE cycles_per_codeword``
+     - a STATUS read, then 300 codewords at the minimum spacing, 0 to 12
+       errors each, reliabilities biased low on the errors, a counter read
+       about every 600 cycles
+     - the engine count in STATUS against the define, the gap between every
+       two ``out_start`` (the minimum spacing), the counters at the end;
+       prints ``FIGURE engines``, ``FIGURE cycles_per_codeword``
    * - ``+test=vectors``
      - the case sets ``single_sweep``, ``edges``, ``chase``, ``random`` and
-       ``metric`` from ``tests/cases/``, back to back, with CONTROL changed inside the
-       slot before each change of mode
+       ``metric`` from ``tests/cases/`` at the minimum spacing, with CONTROL
+       changed inside the slot before each change of mode
      - data and status of every codeword against its case file
    * - ``+test=spacing``
-     - starts 64 to 200 cycles apart in single-cycle steps, noise on the
-       data lines between codewords
-     - the latency of every codeword
+     - starts from the minimum spacing to 200 cycles apart in single-cycle
+       steps, noise on the data lines between codewords; where a spacing
+       puts a candidate's store write on the store read of one of the two
+       codewords before, a codeword that only that candidate decodes
+     - data, status and latency of every codeword
    * - ``+test=protocol``
-     - start flags at offsets 1, 40 and 63, ``in_valid`` low for one and for
-       several beats, stray beats after slots and between codewords, in all
-       three modes
-     - ``out_fail`` and pass-through data, PROTOCOL and DROPPED, a clear of
-       DROPPED
+     - start flags at offsets 1, 40 and 63 inside the slot, ``in_valid`` low
+       for one and for several beats, stray beats after slots and between
+       codewords, in all three modes; with one engine also whole codewords
+       started at offsets 64 and 127 and a lone start beat at offset 127,
+       each followed by the next start at the earliest cycle that accepts it
+     - ``out_fail`` and pass-through data, PROTOCOL and DROPPED (a start in
+       the guard and every beat after it counted), a clear of DROPPED, and
+       the latency and status of every later codeword
    * - ``+test=core_reset``
      - ``rst_n`` alone from beat 37 of a codeword for 97 cycles, for one
-       cycle at beat 20 of a codeword, and while only outputs are in flight,
-       with register traffic throughout; then eight short resets with a
-       STATUS or CODEWORDS read and a CLEAR write at edges from one before
-       to two after the first edge that samples ``rst_n`` low, and the same
-       around the first edge that samples it high
+       cycle at beat 20 of a codeword, for two cycles just after a slot, and
+       while only outputs are in flight, with register traffic throughout;
+       then eight short resets with a STATUS or CODEWORDS read and a CLEAR
+       write at edges from one before to two after the first edge that
+       samples ``rst_n`` low, and the same around the first edge that
+       samples it high
      - outputs low from the first edge that samples ``rst_n`` low, no beat
        of a discarded codeword, counters cleared, SLVERR for core-domain
        registers and working CONTROL during the reset, a start accepted at
-       the edge that ends the reset
+       the edge that ends the reset, also where the guard has not run out
    * - ``+test=axi_reset``
      - CONTROL set to bypass, then ``axi_aresetn`` alone for 40 AXI cycles
        in mid-traffic with a write address held and a read address offered
@@ -106,25 +144,27 @@ Runs
      - the mode each codeword is decoded in
    * - ``+test=scan_pulse``
      - ``scan_en`` high in every cycle from the middle of the high phase of
-       ``clk`` to the middle of its low phase, with 32 codewords back to back
-       (6 to 11 errors each) and CONTROL writes and reads alongside
+       ``clk`` to the middle of its low phase, with 32 codewords at the
+       minimum spacing (6 to 11 errors each) and CONTROL writes and reads
+       alongside
      - the same outputs as with ``scan_en`` low
 
 Every run that outputs codewords prints ``FIGURE latency_cycles N``, with N
-the latency that every codeword showed. A run fails if any codeword's
-latency differs from the specification's 224 cycles, so all runs print the
-same N when they pass.
+the latency that every codeword showed, failures and protocol errors
+included. A run fails if any codeword's latency differs from the setting's
+latency, so all runs of one setting print the same N when they pass.
 
 Per-cycle checks
 ----------------
 
 A model inside the bench follows the block edge by edge. On each rising edge
 of ``clk`` it samples the inputs as the design does, frames them into slots,
-counts stray beats, tracks the core reset and the counters, and on each
-rising edge of ``axi_aclk`` it runs an AXI4-Lite slave with the readies,
-responses and read data that :doc:`interface` gives. When a slot closes, the
-bench decodes it and schedules its 64 output beats 224 cycles after the cycle
-of its start.
+drops a start that comes less than the minimum spacing after the previous
+accepted one, counts stray beats, tracks the core reset and the counters, and
+on each rising edge of ``axi_aclk`` it runs an AXI4-Lite slave with the
+readies, responses and read data that :doc:`interface` gives. When a slot
+closes, the bench decodes it and schedules its 64 output beats one latency
+after the cycle of its start.
 
 On each falling edge of ``clk`` the bench compares the outputs with that
 schedule. ``out_*`` must be all zero in a cycle without a scheduled beat.
@@ -196,7 +236,11 @@ Changing the bench
 
 Tests queue their work, and one driver process for the stream and one for
 each AXI channel put it on the ports at falling edges of ``clk``. A timed
-step or request fails the run if it can't be issued in its cycle. Keep the
+step or request fails the run if it can't be issued in its cycle. The stream
+queue puts idle cycles ahead of each codeword to keep it the minimum spacing
+after the previous one, and a core reset in the queue ends that wait as it
+ends the guard. A test that pins a start to a cycle must keep the spacing
+itself, and one that means to start inside the guard uses ``send_early``. Keep the
 model's work in class methods and compare arrays in loops. Verilator inlines
 module tasks and functions at every call, unrolls their loops and turns an
 array comparison into one nested expression, so the bench would otherwise
@@ -206,11 +250,33 @@ Surviving mutants
 -----------------
 
 The sign-off command's mutant check draws 30 mutants over all modules and 20
-in control logic. The eight runs that the design's bench list names catch 27
-and 18 of them. The ``scan_pulse`` run catches one more, a clock gate with
-its clock inverted, which gives 28 and 18 once that run is in the list.
+in control logic from the RTL of the setting that design.json gives, so each
+setting has a draw of its own.
 
-The four mutants that are left change no value at the ports, whatever the
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - All modules
+     - Control logic
+     - Coverage, lines and branches
+   * - two engines
+     - 28 of 30
+     - 18 of 20
+     - 100%, 100%
+   * - one engine
+     - 27 of 30
+     - 17 of 20
+     - 100%, 100%
+
+One mutant of the one-engine draw called for a new test. A candidate-store
+write that meets the Forney read and is dropped, instead of held for a
+cycle, shows only when the codeword needs that candidate, so the ``spacing``
+run makes such a codeword wherever the spacing brings a write onto a read.
+A clock gate with its clock inverted is caught only by ``scan_pulse``, at
+both settings.
+
+The mutants that are left change no value at the ports, whatever the
 stimulus, so no run can catch them. A check on internal signals can't take
 their place. The sign-off's design check fails a bench that reaches inside the
 design, a ``bind`` included, and the mutant check simulates a flattened netlist
@@ -220,29 +286,54 @@ in which the RTL's hierarchy no longer exists.
    :header-rows: 1
 
    * - Mutant
+     - Setting
      - Outcome
    * - ``u_delay.u_hard``: reset of ``read_pending`` stuck off
+     - both
      - Survives. When a core reset meets a read stream, the wrapper still
        captures the word read at the first edge of the reset. Every later
        stream fills the wrapper's register with its own first word before
        its first beat takes it, so no beat uses that word.
    * - ``u_updater``: ``step_due`` inverted for ``load_vector``
+     - both
      - Survives. The vector index then takes the next step's value in every
        cycle but the last of a step, and holds it there. The engines read the
        index only in the load cycle that follows, when it equals the right
        value.
+   * - ``u_sequencer``: bit 7 of the third timer stuck at 0 in the updater's
+       offset compare
+     - one engine
+     - Survives. The updater starts a second time at offset 193 of each
+       codeword on that timer. At the minimum spacing that is the next
+       codeword's own updater start. At a larger spacing it reruns the same
+       codeword from the same syndromes and deltas, so the store is written
+       with the results it already holds, and the Chien shadow registers are
+       loaded again by the next codeword's own results before its pass.
+   * - ``u_store``: ``grant`` inverted in the update of ``pending``
+     - one engine
+     - Caught by ``spacing``. A write that meets the read is lost, and the
+       codeword that needs that candidate leaves with wrong data.
    * - ``u_queue``: clock of entry 0's clock gate inverted
+     - both
      - Caught by ``scan_pulse``. With ``scan_en`` low the entry loads the
        same data half a cycle early, when no unit reads it. A ``scan_en``
        pulse across a falling edge of ``clk`` opens the inverted gate and
        overwrites the entry of a codeword in flight.
    * - ``u_chien7``: ``count_last`` stuck at 1
+     - both
      - Survives. The published root count then follows the running total in
        every cycle. Winner select reads it only in its start cycle, when it
        still holds the final count, and it changes only after the next pass
        has begun.
+   * - ``u_chien3``: ``last_beat`` stuck at 1 where it sets ``count_last``
+     - one engine
+     - Survives. ``count_last`` is then high in every cycle, so the root
+       count, changed count, metric, degree and length are all published in
+       every cycle. Winner select reads them only in its start cycle, when
+       they still hold the final values.
    * - ``u_chien3``: ``last_beat`` inverted for the pass degree
+     - both
      - Survives. The degree copy then loads in every cycle but the last beat
-       of a pass. Pass starts are at least 64 cycles apart, so the pass
-       degree is the same in the cycle before the last beat, and the
+       of a pass. Pass starts are at least the minimum spacing apart, so the
+       pass degree is the same in the cycle before the last beat, and the
        published degree does not change.

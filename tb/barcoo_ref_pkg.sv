@@ -6,7 +6,23 @@ package barcoo_ref_pkg;
   localparam int MESSAGE_LENGTH = 239;
   localparam int PARITY_LENGTH = 16;
   localparam int BEATS = 64;
-  localparam int LATENCY_CYCLES = 224;
+
+  // Engine count of the build under test, 0 when the define is missing
+`ifdef BARCOO_NUM_ENGINES
+  localparam int ENGINES = `BARCOO_NUM_ENGINES;
+`else
+  localparam int ENGINES = 0;
+`endif
+
+  // Minimum start spacing and latency of that build
+  localparam int SPACING_CYCLES = (ENGINES == 1) ? 128 : 64;
+  localparam int LATENCY_CYCLES = (ENGINES == 1) ? 280 : 224;
+
+  // Candidate store offsets: step s is written at FIRST_WRITE_AT plus s steps,
+  // the winner is read at STORE_READ_AT
+  localparam int STEP_CYCLES = (ENGINES == 1) ? 16 : 8;
+  localparam int FIRST_WRITE_AT = 83;
+  localparam int STORE_READ_AT = (ENGINES == 1) ? 272 : 216;
 
   // Field tables, filled by gf_init
   int exp_table [0:509];

@@ -5,7 +5,7 @@ package barcoo_rsd_scoreboard_pkg;
   import barcoo_ref_pkg::*;
 
   localparam bit [31:0] ID_VALUE = 32'h5253_4431;
-  localparam bit [31:0] STATUS_ENGINES = 32'h0000_0200;
+  localparam bit [31:0] STATUS_ENGINES = 32'(ENGINES) << 8;
   localparam bit [1:0] OKAY = 2'b00;
   localparam bit [1:0] SLVERR = 2'b10;
   localparam int MAX_REPORTS = 40;
@@ -113,6 +113,7 @@ package barcoo_rsd_scoreboard_pkg;
     bit [4:0] clear_mask = '0;
 
     bit slot_open = 0;
+    int accepted_cycle = -1;
     int slot_beat = 0;
     int slot_cycle = 0;
     bit slot_protocol = 0;
@@ -139,6 +140,7 @@ package barcoo_rsd_scoreboard_pkg;
 
     // Statistics
     int accepted_count = 0;
+    int guard_starts = 0;
     int output_count = 0;
     int decoded_count = 0;
     int failed_count = 0;
@@ -379,6 +381,7 @@ package barcoo_rsd_scoreboard_pkg;
       if (!inputs.rst_n) begin
         core_known = 1;
         slot_open = 0;
+        accepted_cycle = -1;
         for (int n = 0; n < 5; n++)
           counter[n] = '0;
         clear_cycle = -1;
@@ -411,8 +414,13 @@ package barcoo_rsd_scoreboard_pkg;
         store_beat(inputs.in_valid);
         if (slot_beat == BEATS - 1)
           finish_slot();
+      end else if (inputs.in_valid && inputs.in_start && accepted_cycle >= 0
+                   && cycle - 1 - accepted_cycle < SPACING_CYCLES) begin
+        count_event(COUNT_DROPPED);
+        guard_starts = guard_starts + 1;
       end else if (inputs.in_valid && inputs.in_start) begin
         slot_open = 1;
+        accepted_cycle = cycle - 1;
         slot_beat = 0;
         slot_cycle = cycle - 1;
         slot_protocol = 0;
@@ -615,14 +623,64 @@ package barcoo_rsd_scoreboard_pkg;
       return word;
     endfunction
 
+    // Codeword that only one test vector decodes. The three tracked entries
+    // sit at reliability 0, each an error that its flip repairs where the
+    // vector sets its bit, and eight more errors lie at reliability 1 or 2.
+    // Every other vector leaves more than eight errors.
+    function codeword make_vector_codeword(int vector);
+      codeword word;
+      int tracked [$];
+      int positions [$];
+      int position;
+
+      word = new();
+      for (int p = 0; p < MESSAGE_LENGTH; p++)
+        word.original[p] = $urandom_range(0, 255);
+      reference::encode(word);
+      for (int p = 0; p < CODE_LENGTH; p++) begin
+        word.hard[p] = word.original[p];
+        word.rel[p] = $urandom_range(4, 15);
+        word.weakest[p] = $urandom_range(0, 7);
+      end
+      word.hard[255] = $urandom_range(0, 255);
+      word.rel[255] = 0;
+      word.weakest[255] = $urandom_range(0, 7);
+
+      // Place the tracked entries in position order
+      while (tracked.size() < 3) begin
+        position = $urandom_range(0, CODE_LENGTH - 1);
+        if (!(position inside {tracked}))
+          tracked.push_back(position);
+      end
+      tracked.sort();
+      foreach (tracked[k]) begin
+        word.rel[tracked[k]] = 0;
+        if (vector[k])
+          word.hard[tracked[k]] = word.hard[tracked[k]] ^ (1 << word.weakest[tracked[k]]);
+      end
+
+      // Add the eight errors that every candidate must correct
+      while (positions.size() < 8) begin
+        position = $urandom_range(0, CODE_LENGTH - 1);
+        if (!(position inside {tracked}) && !(position inside {positions}))
+          positions.push_back(position);
+      end
+      foreach (positions[n]) begin
+        word.rel[positions[n]] = $urandom_range(1, 2);
+        word.hard[positions[n]] = word.hard[positions[n]] ^ $urandom_range(1, 255);
+      end
+      word.errors = 8 + vector[0] + vector[1] + vector[2];
+      return word;
+    endfunction
+
     function int add_record(codeword word);
       records.push_back(word);
       return records.size() - 1;
     endfunction
 
     function void progress(string label);
-      $display("[%0d] %s: %0d accepted, %0d out (%0d corrected, %0d failed, %0d protocol), %0d errors so far",
-               cycle, label, accepted_count, output_count, decoded_count, failed_count,
+      $display("[%0d] %s: %0d accepted, %0d dropped in the guard, %0d out (%0d corrected, %0d failed, %0d protocol), %0d errors so far",
+               cycle, label, accepted_count, guard_starts, output_count, decoded_count, failed_count,
                protocol_count, error_count);
     endfunction
 
@@ -684,12 +742,19 @@ package barcoo_rsd_scoreboard_pkg;
     int pushed = 0;
     int driven = 0;
     int next_at = -1;
+    int start_step = -1;
+    int since_start = SPACING_CYCLES;
 
+    // Count steps since the last codeword start; a core reset ends the guard
     function void push(stream_step step);
       step.at_cycle = next_at;
       next_at = -1;
       steps.push_back(step);
       pushed = pushed + 1;
+      if (!step.reset_n)
+        since_start = SPACING_CYCLES;
+      else if (since_start < SPACING_CYCLES)
+        since_start = since_start + 1;
     endfunction
 
     // Pin the next step to a cycle
@@ -711,12 +776,20 @@ package barcoo_rsd_scoreboard_pkg;
     endfunction
 
     // Beats outside valid_mask go low with noise on the data, start_mask adds
-    // start flags inside the slot, and reset_mask holds rst_n low
+    // start flags inside the slot, and reset_mask holds rst_n low. Idle steps
+    // keep the start at the minimum spacing unless the start is pinned to a
+    // cycle or early is set, which sends it inside the guard.
     function void send(codeword word, int record, bit [63:0] valid_mask, bit [63:0] start_mask,
-                       bit [63:0] reset_mask);
+                       bit [63:0] reset_mask, bit early = 0);
       stream_step step;
       int position;
+      if (!early && next_at < 0)
+        while (since_start < SPACING_CYCLES)
+          push(noise(1'b0, 1'b1));
+      start_step = pushed;
       for (int b = 0; b < BEATS; b++) begin
+        if (b == 0 && !early && !reset_mask[0])
+          since_start = 0;
         if (b == 0 || valid_mask[b]) begin
           step.valid = 1'b1;
           step.start = (b == 0) || start_mask[b];

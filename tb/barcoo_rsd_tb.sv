@@ -128,7 +128,7 @@ module barcoo_rsd_tb;
   scoreboard board = new();
   int cycle = 0;
   int stim_record = -1;
-  int watchdog_cycles = 100000;
+  int watchdog_cycles = 1600 * SPACING_CYCLES;
 
   function automatic port_inputs sample_inputs();
     port_inputs sampled;
@@ -219,6 +219,21 @@ module barcoo_rsd_tb;
   task automatic send_codeword(codeword word, bit [63:0] valid_mask = '1, bit [63:0] start_mask = '0,
                                bit [63:0] reset_mask = '0);
     stream.send(word, board.add_record(word), valid_mask, start_mask, reset_mask);
+    stream_wait();
+  endtask
+
+  // Start inside the guard of the previous accepted start, with no idle steps before it
+  task automatic send_early(codeword word);
+    stream.send(word, board.add_record(word), '1, '0, '0, 1'b1);
+    stream_wait();
+  endtask
+
+  // Lone start beat with noise on the data
+  task automatic start_beat();
+    stream_step step;
+    step = stream.noise(1'b1, 1'b1);
+    step.start = 1'b1;
+    stream.push(step);
     stream_wait();
   endtask
 
@@ -422,7 +437,15 @@ module barcoo_rsd_tb;
 
     count = 300;
     stream_done = 0;
-    $display("[%0d] workload: %0d codewords back to back, 0 to 12 errors each", cycle, count);
+
+    // Read the engine count from STATUS
+    read_register(ADDR_STATUS, value);
+    $display("FIGURE engines %0d", value[9:8]);
+    if (int'(value[9:8]) != ENGINES)
+      board.report_error($sformatf("STATUS gives %0d engines, the bench is built for %0d", value[9:8], ENGINES));
+
+    $display("[%0d] workload: %0d codewords %0d cycles apart, 0 to 12 errors each", cycle, count,
+             SPACING_CYCLES);
     fork
       begin
         for (int n = 0; n < count; n++)
@@ -449,10 +472,11 @@ module barcoo_rsd_tb;
     if (board.out_start_cycles.size() >= 2) begin
       gaps_wrong = 0;
       for (int n = 1; n < board.out_start_cycles.size(); n++)
-        if (board.out_start_cycles[n] - board.out_start_cycles[n - 1] != BEATS)
+        if (board.out_start_cycles[n] - board.out_start_cycles[n - 1] != SPACING_CYCLES)
           gaps_wrong = gaps_wrong + 1;
       if (gaps_wrong != 0)
-        board.report_error($sformatf("%0d gaps between output codewords differ from 64 cycles", gaps_wrong));
+        board.report_error($sformatf("%0d gaps between output codewords differ from %0d cycles", gaps_wrong,
+                                     SPACING_CYCLES));
       per_codeword = (board.out_start_cycles[board.out_start_cycles.size() - 1] - board.out_start_cycles[0]
                       + board.out_start_cycles.size() - 2) / (board.out_start_cycles.size() - 1);
       $display("FIGURE cycles_per_codeword %0d", per_codeword);
@@ -526,6 +550,8 @@ module barcoo_rsd_tb;
         next_mode = (c + 1 < count) ? vector_mode[c + 1][1:0] : mode;
         stream.send(word, board.add_record(word), '1, '0, '0);
         if (next_mode != mode) begin
+          while (stream.driven <= stream.start_step)
+            @(negedge clk);
           repeat (4)
             axi_next();
           write_register(ADDR_CONTROL, 32'(next_mode));
@@ -538,12 +564,45 @@ module barcoo_rsd_tb;
     $display("[%0d] vectors: %0d codewords sent", cycle, total);
   endtask
 
-  // Starts spaced 64 to 200 cycles apart
+  // Codeword for a start gap cycles after the previous one. Where one of its
+  // candidate writes meets the store read of one of the two codewords before
+  // it, only that candidate can decode it, so a write lost to the read shows.
+  function automatic codeword spacing_codeword(int gap, int gap_before);
+    int lead;
+    int step;
+    int vector;
+    codeword word;
+    decode_result result;
+    for (int back = 0; back < 2; back++) begin
+      lead = STORE_READ_AT - FIRST_WRITE_AT - gap - back * gap_before;
+      step = lead / STEP_CYCLES;
+      vector = step ^ (step >> 1);
+      if ((back == 0 || gap_before > 0) && lead >= 0 && lead % STEP_CYCLES == 0 && step < 8) begin
+        $display("[%0d] spacing: %0d cycles, the write of step %0d meets the read of the codeword %0d back, so vector %0d must win",
+                 cycle, gap, step, back + 1, vector);
+        word = board.make_vector_codeword(vector);
+
+        // Check that the codeword needs that vector
+        result = reference::decode(word, 1'b0, 1'b0, 1'b0);
+        if (result.fail || result.winner != vector)
+          board.report_error($sformatf("bench: codeword made for vector %0d decodes with fail %0d winner %0d",
+                                       vector, result.fail, result.winner));
+        return word;
+      end
+    end
+    return board.make_codeword(board.random_errors(), 1);
+  endfunction
+
+  // Starts spaced from the minimum to 200 cycles apart
   task automatic test_spacing();
-    $display("[%0d] spacing: starts 64 to 200 cycles apart in single-cycle steps", cycle);
-    for (int spacing = 64; spacing <= 200; spacing++) begin
-      send_codeword(board.make_codeword(board.random_errors(), 1));
+    int gap_before;
+    $display("[%0d] spacing: starts %0d to 200 cycles apart in single-cycle steps", cycle, SPACING_CYCLES);
+    gap_before = 0;
+    send_codeword(board.make_codeword(board.random_errors(), 1));
+    for (int spacing = SPACING_CYCLES; spacing <= 200; spacing++) begin
       idle(spacing - BEATS);
+      send_codeword(spacing_codeword(spacing, gap_before));
+      gap_before = spacing;
       if (spacing % 40 == 0)
         board.progress($sformatf("spacing %0d", spacing));
     end
@@ -566,6 +625,23 @@ module barcoo_rsd_tb;
     idle(3);
     send_codeword(board.make_codeword(10, 1), '1, (64'(1) << 1) | (64'(1) << 40) | (64'(1) << 63));
     send_codeword(board.make_codeword(0, 0));
+
+    // A start in the guard is dropped with the beats up to the next accepted start
+    if (SPACING_CYCLES > BEATS) begin
+      $display("[%0d] protocol: starts at offsets 64 and 127, inside the guard", cycle);
+      send_codeword(board.make_codeword(4, 0));
+      send_early(board.make_codeword(6, 0));
+      send_codeword(board.make_codeword(3, 0));
+      idle(SPACING_CYCLES - BEATS - 1);
+      send_early(board.make_codeword(7, 0));
+      send_codeword(board.make_codeword(2, 0));
+      idle(SPACING_CYCLES - BEATS - 1);
+      start_beat();
+      send_codeword(board.make_codeword(10, 1), '1, (64'(1) << 1) | (64'(1) << 63));
+      send_early(board.make_codeword(0, 0));
+      send_codeword(board.make_codeword(9, 1));
+      print_counters("after starts in the guard");
+    end
 
     $display("[%0d] protocol: in_valid low inside slots", cycle);
     mask = '1;
@@ -653,6 +729,12 @@ module barcoo_rsd_tb;
         idle(3);
         repeat (3)
           send_codeword(board.make_codeword(board.random_errors(), 1));
+
+        $display("[%0d] core_reset: two-cycle reset after a slot, a start right after it", cycle);
+        send_codeword(board.make_codeword(5, 1));
+        idle(6);
+        idle(2, 1'b0);
+        send_codeword(board.make_codeword(4, 0));
 
         $display("[%0d] core_reset: reset while only outputs are in flight", cycle);
         idle(100);
@@ -911,6 +993,8 @@ module barcoo_rsd_tb;
     int effect;
     codeword word;
     effect = cycle + 12;
+    if (effect < board.accepted_cycle + SPACING_CYCLES + 4)
+      effect = board.accepted_cycle + SPACING_CYCLES + 4;
     if (!effect[0])
       effect = effect + 1;
     stream.at(effect + offset - 1);
@@ -990,8 +1074,15 @@ module barcoo_rsd_tb;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     void'($urandom(seed));
-    $display("[0] test %s, seed %0d, clock %0d ps high %0d ps low", test_name, seed, high_ps,
-             low_ps);
+    $display("[0] test %s, seed %0d, clock %0d ps high %0d ps low, %0d engines", test_name, seed,
+             high_ps, low_ps, ENGINES);
+
+    // Refuse to run without the engine count of the build
+    if (ENGINES != 1 && ENGINES != 2) begin
+      $display("ERROR BARCOO_NUM_ENGINES must be defined as 1 or 2 for the bench");
+      $display("BENCH FAIL");
+      $finish;
+    end
 
     // Reset both domains
     axi_aresetn = 1'b0;
