@@ -5,7 +5,15 @@ set -euo pipefail
 
 cd "$(dirname "$0")/../../.."
 here=tests/unit/back
-build=build/unit_back
+
+# Take the engine count from the environment, else from design.json
+engines=${NUM_ENGINES:-$(python3 -c 'import json; print(json.load(open("design.json"))["defines"]["BARCOO_NUM_ENGINES"])')}
+if [ "$engines" != 1 ] && [ "$engines" != 2 ]; then
+  echo "engine count '$engines' is not 1 or 2"
+  exit 2
+fi
+build=build/unit_back_e$engines
+echo "back: $engines engine(s), building in $build"
 units=("$@")
 if [ ${#units[@]} -eq 0 ]; then
   units=(chien winner forney regs)
@@ -33,10 +41,10 @@ for unit in "${units[@]}"; do
   # Build and run, with Verilator unless SIMULATOR=icarus
   files="rtl/barcoo_pkg.sv $here/barcoo_clock_gate.sv ${sources[$unit]} $here/tb_$unit.sv"
   if [ "${SIMULATOR:-verilator}" = icarus ]; then
-    build_command="iverilog -g2012 -o $folder/tb_$unit.vvp $files"
+    build_command="iverilog -g2012 -DBARCOO_NUM_ENGINES=$engines -o $folder/tb_$unit.vvp $files"
     run_command="vvp -n $folder/tb_$unit.vvp"
   else
-    build_command="verilator --binary --timing -j 2 -Wno-fatal -Wno-DECLFILENAME --top-module tb_$unit
+    build_command="verilator --binary --timing -j 2 -Wno-fatal -Wno-DECLFILENAME -DBARCOO_NUM_ENGINES=$engines --top-module tb_$unit
       --Mdir $folder/obj -o tb_$unit $files"
     run_command="$folder/obj/tb_$unit"
   fi

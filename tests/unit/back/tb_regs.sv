@@ -281,7 +281,7 @@ module tb_regs;
     end else if (word == 1) begin
       data = {30'd0, control_history[take_edge - 1]};
     end else if (word == 2) begin
-      data = {22'd0, 2'd2, 7'd0, core_reset_at[take_edge]};
+      data = {22'd0, 2'(barcoo_pkg::NUM_ENGINES), 7'd0, core_reset_at[take_edge]};
     end else if (word >= 4 && word <= 8) begin
       data = count_history[take_edge - 1][word - 4];
     end

@@ -63,7 +63,7 @@ module engine_tb;
 
   initial begin
     if (!$value$plusargs("vectors=%s", vectors)) begin
-      vectors = "build/unit_front/vectors_normal";
+      vectors = $sformatf("build/unit_front_e%0d/vectors_normal", NUM_ENGINES);
     end
     $readmemh({vectors, "/engine_stimulus.hex"}, stimulus);
     $readmemh({vectors, "/engine_expect.hex"}, expected);

@@ -7,6 +7,10 @@ module front_tb;
   localparam int MAX_LOADS = 1024;
   localparam int ENGINE_OFFSET = 18;
 
+  // Step spacing and minimum start spacing of the build's engine count
+  localparam int STEP_SPACING = (NUM_ENGINES == 1) ? 16 : 8;
+  localparam int START_SPACING = (NUM_ENGINES == 1) ? 128 : 64;
+
   logic         clk;
   logic         rst_n;
   logic         beat_valid;
@@ -24,17 +28,17 @@ module front_tb;
   logic [8:0]   entry_weak;
   logic [11:0]  entry_rel;
   logic [383:0] entry_delta;
-  logic [1:0]   load;
+  logic [NUM_ENGINES-1:0] load;
   logic [127:0] load_syndromes;
   logic [2:0]   load_vector;
   logic [1:0]   load_tag;
 
-  logic         result_valid [2];
-  logic [71:0]  result_lambda [2];
-  logic [63:0]  result_omega [2];
-  logic [4:0]   result_length [2];
-  logic [2:0]   result_vector [2];
-  logic [1:0]   result_tag [2];
+  logic         result_valid [NUM_ENGINES];
+  logic [71:0]  result_lambda [NUM_ENGINES];
+  logic [63:0]  result_omega [NUM_ENGINES];
+  logic [4:0]   result_length [NUM_ENGINES];
+  logic [2:0]   result_vector [NUM_ENGINES];
+  logic [1:0]   result_tag [NUM_ENGINES];
 
   barcoo_syndrome u_syndrome (
     .clk             (clk),
@@ -74,7 +78,7 @@ module front_tb;
     .load_vector    (load_vector)
   );
 
-  for (genvar e = 0; e < 2; e++) begin : g_engine
+  for (genvar e = 0; e < NUM_ENGINES; e++) begin : g_engine
     barcoo_engine u_engine (
       .clk            (clk),
       .rst_n          (rst_n),
@@ -100,7 +104,10 @@ module front_tb;
   int    codewords;
   int    cycles;
   int    started;
-  int    result_at [2][MAX_CYCLES];
+  int    source;
+  int    last_start;
+  int    drain_end;
+  int    result_at [NUM_ENGINES][MAX_CYCLES];
   int    passed;
   int    failed;
 
@@ -111,21 +118,23 @@ module front_tb;
 
   initial begin
     if (!$value$plusargs("vectors=%s", vectors)) begin
-      vectors = "build/unit_front/vectors_normal";
+      vectors = $sformatf("build/unit_front_e%0d/vectors_normal", NUM_ENGINES);
     end
     $readmemh({vectors, "/beats.hex"}, beats);
     $readmemh({vectors, "/engine_expect.hex"}, expected);
     $readmemh({vectors, "/counts.hex"}, counts);
     codewords = int'(counts[0]);
     cycles = int'(counts[3]);
-    $display("front: %0d codewords over %0d cycles", codewords, cycles);
+    $display("front: %0d codewords in %0d beats, %0d engine(s), starts at least %0d cycles apart",
+             codewords, cycles, NUM_ENGINES, START_SPACING);
 
     passed = 0;
     failed = 0;
     started = 0;
     for (int cycle = 0; cycle < MAX_CYCLES; cycle++) begin
-      result_at[0][cycle] = -1;
-      result_at[1][cycle] = -1;
+      for (int e = 0; e < NUM_ENGINES; e++) begin
+        result_at[e][cycle] = -1;
+      end
     end
 
     // Hold reset for a few cycles
@@ -141,20 +150,23 @@ module front_tb;
     repeat (4) @(negedge clk);
     rst_n = 1'b1;
 
-    for (int cycle = 0; cycle < cycles + 8 * NUM_VECTORS + ENGINE_OFFSET + 4; cycle++) begin
+    source = 0;
+    last_start = -START_SPACING;
+    drain_end = MAX_CYCLES - STEP_SPACING * NUM_VECTORS - ENGINE_OFFSET;
+    for (int cycle = 0; cycle < drain_end; cycle++) begin
       @(negedge clk);
 
       // Plan the eight results of a codeword when its syndromes appear
       if (syndromes_valid === 1'b1) begin
         load_tag = 2'(started);
         for (int s = 0; s < NUM_VECTORS; s++) begin
-          result_at[s % 2][cycle + ENGINE_OFFSET + 8 * s] = NUM_VECTORS * started + s;
+          result_at[s % NUM_ENGINES][cycle + ENGINE_OFFSET + STEP_SPACING * s] = NUM_VECTORS * started + s;
         end
         started++;
       end
 
-      // Check both engines against the golden model
-      for (int e = 0; e < 2; e++) begin
+      // Check every engine against the golden model
+      for (int e = 0; e < NUM_ENGINES; e++) begin
         if (result_at[e][cycle] >= 0) begin
           int number;
           logic [143:0] observed;
@@ -181,15 +193,28 @@ module front_tb;
         end
       end
 
-      if (cycle < cycles) begin
-        {beat_valid, beat_first, beat_last} = beats[cycle][68:66];
-        beat_index = beats[cycle][65:60];
-        beat_hard = beats[cycle][59:28];
-        beat_rel = beats[cycle][27:12];
-        beat_weak = beats[cycle][11:0];
+      // Feed the next beat, holding a start back to the minimum spacing
+      if (source < cycles && !(beats[source][68:67] == 2'b11 && cycle - last_start < START_SPACING)) begin
+        {beat_valid, beat_first, beat_last} = beats[source][68:66];
+        beat_index = beats[source][65:60];
+        beat_hard = beats[source][59:28];
+        beat_rel = beats[source][27:12];
+        beat_weak = beats[source][11:0];
+        if (beats[source][68:67] == 2'b11) begin
+          last_start = cycle;
+        end
+        source++;
+        if (source == cycles) begin
+          drain_end = cycle + 1 + STEP_SPACING * NUM_VECTORS + ENGINE_OFFSET + 4;
+        end
       end else begin
         {beat_valid, beat_first, beat_last} = '0;
       end
+    end
+
+    if (source < cycles) begin
+      $display("front: FAIL only %0d of %0d beats sent", source, cycles);
+      failed++;
     end
 
     if (passed + failed < NUM_VECTORS * codewords) begin

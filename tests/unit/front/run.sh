@@ -3,8 +3,16 @@
 set -eu
 
 cd "$(dirname "$0")/../../.."
-build=build/unit_front
 here=tests/unit/front
+
+# Take the engine count from the environment, else from design.json
+engines=${NUM_ENGINES:-$(python3 -c 'import json; print(json.load(open("design.json"))["defines"]["BARCOO_NUM_ENGINES"])')}
+case $engines in
+  1|2) ;;
+  *) echo "run: engine count '$engines' is not 1 or 2"; exit 2 ;;
+esac
+build=build/unit_front_e$engines
+echo "run: $engines engine(s), building in $build"
 
 # Flip one expected bit per file with --corrupt; every bench must then fail
 mode=normal
@@ -53,9 +61,10 @@ for bench in $benches; do
     echo "run: building ${bench}_tb with $simulator"
     mkdir -p "$build/icarus"
     if [ "$simulator" = icarus ]; then
-      iverilog -g2012 -s "${bench}_tb" -o "$binary" $all_sources > "$build/$bench.build.log" 2>&1
+      iverilog -g2012 -DBARCOO_NUM_ENGINES=$engines -s "${bench}_tb" -o "$binary" $all_sources > "$build/$bench.build.log" 2>&1
     else
       verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-UNUSEDPARAM \
+        -DBARCOO_NUM_ENGINES=$engines \
         --top-module "${bench}_tb" -Mdir "$build/$bench" -o "${bench}_tb" \
         $all_sources > "$build/$bench.build.log" 2>&1
     fi || {

@@ -46,7 +46,7 @@ module syndrome_tb;
 
   initial begin
     if (!$value$plusargs("vectors=%s", vectors)) begin
-      vectors = "build/unit_front/vectors_normal";
+      vectors = $sformatf("build/unit_front_e%0d/vectors_normal", NUM_ENGINES);
     end
     $readmemh({vectors, "/beats.hex"}, beats);
     $readmemh({vectors, "/syndrome_expect.hex"}, expected);

@@ -5,16 +5,19 @@ module updater_tb;
 
   localparam int MAX_RUNS = 256;
   localparam int FIRST_START = 3;
-  localparam int RUN_CYCLES = 64;
   localparam int DELTA_OFFSET = 7;
   localparam int MAX_CYCLES = 32768;
+
+  // Step spacing and codeword spacing of the build's engine count
+  localparam int STEP_SPACING = (NUM_ENGINES == 1) ? 16 : 8;
+  localparam int RUN_CYCLES = (NUM_ENGINES == 1) ? 128 : 64;
 
   logic         clk;
   logic         rst_n;
   logic         start;
   logic [127:0] syndromes;
   logic [383:0] entry_delta;
-  logic [1:0]   load;
+  logic [NUM_ENGINES-1:0] load;
   logic [127:0] load_syndromes;
   logic [2:0]   load_vector;
 
@@ -57,7 +60,7 @@ module updater_tb;
 
   initial begin
     if (!$value$plusargs("vectors=%s", vectors)) begin
-      vectors = "build/unit_front/vectors_normal";
+      vectors = $sformatf("build/unit_front_e%0d/vectors_normal", NUM_ENGINES);
     end
     $readmemh({vectors, "/updater_stimulus.hex"}, stimulus);
     $readmemh({vectors, "/updater_expect.hex"}, expected);
@@ -71,11 +74,12 @@ module updater_tb;
     for (int r = 0; r < runs; r++) begin
       start_cycle[r] = (r == 0 ? FIRST_START : start_cycle[r-1] + RUN_CYCLES) + int'(stimulus[r][519:512]);
       for (int s = 0; s < NUM_VECTORS; s++) begin
-        step_at[start_cycle[r] + 1 + 8 * s] = 8 * r + s;
+        step_at[start_cycle[r] + 1 + STEP_SPACING * s] = 8 * r + s;
       end
     end
     last_cycle = start_cycle[runs-1] + RUN_CYCLES + 4;
-    $display("updater: %0d runs over %0d cycles", runs, last_cycle);
+    $display("updater: %0d runs over %0d cycles, %0d engine(s), a step every %0d cycles", runs,
+             last_cycle, NUM_ENGINES, STEP_SPACING);
 
     passed = 0;
     failed = 0;
@@ -95,9 +99,10 @@ module updater_tb;
       // Check the loads of the last edge
       if (step_at[cycle] >= 0) begin
         int step;
-        logic [1:0] expected_load;
+        logic [NUM_ENGINES-1:0] expected_load;
         step = step_at[cycle];
-        expected_load = 2'b01 << (step % 2);
+        expected_load = '0;
+        expected_load[step % NUM_ENGINES] = 1'b1;
         if (load !== expected_load || load_vector !== 3'((step % 8) ^ ((step % 8) >> 1))
             || load_syndromes !== expected[step]) begin
           $display("updater: FAIL run %0d step %0d load %b vector %0d", step / 8, step % 8, load,
@@ -111,7 +116,7 @@ module updater_tb;
             $display("updater: run %0d ok", step / 8);
           end
         end
-      end else if (load !== 2'b00) begin
+      end else if (load !== '0) begin
         $display("updater: FAIL cycle %0d unexpected load %b", cycle, load);
         failed++;
       end

@@ -3,7 +3,14 @@
 set -e
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-build="$root/build/unit_top"
+
+# Take the engine count from the environment, else from design.json
+engines=${NUM_ENGINES:-$(cd "$root" && python3 -c 'import json; print(json.load(open("design.json"))["defines"]["BARCOO_NUM_ENGINES"])')}
+case $engines in
+  1|2) ;;
+  *) echo "run.sh: engine count '$engines' is not 1 or 2"; exit 2 ;;
+esac
+build="$root/build/unit_top_e$engines"
 mkdir -p "$build"
 
 # RTL_DIR points the test at another copy of the RTL
@@ -20,8 +27,8 @@ if [ "${KIT_MODELS:-0}" = 1 ]; then
   done
 fi
 
-echo "run.sh: building in $build"
-verilator --binary --timing -j 2 --assert \
+echo "run.sh: $engines engine(s), building in $build"
+verilator --binary --timing -j 2 --assert -DBARCOO_NUM_ENGINES=$engines \
   -Wno-fatal -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM \
   --x-assign unique --x-initial unique \
   --top-module top_tb -Mdir "$build/obj" \

@@ -5,7 +5,16 @@ module top_tb;
   import barcoo_pkg::*;
 
   localparam int MAX_CODEWORDS = 80;
-  localparam int EXPECTED_LATENCY = 224;
+
+  // Latency, minimum start spacing and step spacing of the build's engine count
+  localparam int EXPECTED_LATENCY = (NUM_ENGINES == 1) ? 280 : 224;
+  localparam int EXPECTED_SPACING = (NUM_ENGINES == 1) ? 128 : 64;
+  localparam int STEP_SPACING = (NUM_ENGINES == 1) ? 16 : 8;
+
+  // Offsets of the first store write and of the winner's store read
+  localparam int STORE_WRITE_FIRST = 83;
+  localparam int STORE_READ = EXPECTED_LATENCY - 8;
+
   localparam int MODE_NORMAL = 0;
   localparam int MODE_BYPASS = 1;
   localparam int MODE_HARD_ONLY = 2;
@@ -183,6 +192,26 @@ module top_tb;
     in_start = 1'b0;
     in_hard = $urandom;
     counted[4]++;
+  endtask
+
+  // Idle through the guard that follows a slot with one engine
+  task automatic guard();
+    idle(EXPECTED_SPACING - 64);
+  endtask
+
+  // Send a codeword whose start falls in the guard
+  // The start and the 63 beats after it belong to no codeword, so all 64
+  // are dropped and counted.
+  task automatic start_in_guard();
+    for (int b = 0; b < 64; b++) begin
+      @(negedge clk);
+      in_valid = 1'b1;
+      in_start = (b == 0);
+      in_hard = $urandom;
+      in_rel = 16'($urandom);
+      in_weak = 12'($urandom);
+      counted[4]++;
+    end
   endtask
 
   // Write a register, with the stream idle
@@ -429,9 +458,26 @@ module top_tb;
       @(negedge clk);
   endtask
 
-  // Stimulus
-  int spacing [8] = '{65, 66, 67, 68, 77, 85, 133, 64};
+  // Plan the spacing sweep
+  // Four spacings just over the minimum, three that put a store write of a
+  // codeword on the winner read of the one before, and the minimum itself.
+  int spacing [8];
 
+  function automatic void plan_spacing();
+    int collision [$];
+    for (int s = NUM_VECTORS - 1; s >= 0; s--) begin
+      if (STORE_READ - STORE_WRITE_FIRST - STEP_SPACING * s > EXPECTED_SPACING)
+        collision.push_back(STORE_READ - STORE_WRITE_FIRST - STEP_SPACING * s);
+    end
+    for (int n = 0; n < 4; n++)
+      spacing[n] = EXPECTED_SPACING + 1 + n;
+    spacing[4] = collision[0];
+    spacing[5] = collision[1];
+    spacing[6] = collision[collision.size() - 1];
+    spacing[7] = EXPECTED_SPACING;
+  endfunction
+
+  // Stimulus
   initial begin
     cycle = 0;
     sent = 0;
@@ -458,6 +504,9 @@ module top_tb;
     in_rel = '0;
     in_weak = '0;
     build_generator();
+    plan_spacing();
+    $display("%0d engine(s): latency %0d, starts at least %0d cycles apart", NUM_ENGINES,
+             EXPECTED_LATENCY, EXPECTED_SPACING);
     idle(4);
     @(negedge clk);
     rst_n = 1'b1;
@@ -466,57 +515,87 @@ module top_tb;
 
     $display("sending error-free codewords back to back");
     send(0, 0, -1);
+    guard();
     send(0, 0, -1);
+    guard();
     send(1, 0, -1);
 
     $display("sending corrupted codewords back to back");
-    for (int n = 0; n < 8; n++)
+    for (int n = 0; n < 8; n++) begin
+      guard();
       send(1 + n % 8, 0, -1);
+    end
 
     $display("sending nine errors that only test vector 1 decodes");
+    guard();
     send(8, 1, -1);
+    guard();
     send(5, 1, -1);
 
     $display("sending with gaps and a stray beat");
+    guard();
     idle(1);
     send(3, 0, -1);
     stray();
+    if (NUM_ENGINES == 1) begin
+      $display("sending a start in the guard");
+      start_in_guard();
+      idle(4);
+      axi_check(8'h20, counted[4], "dropped");
+    end
     idle(5);
     send(2, 0, -1);
+    guard();
     idle(37);
     send(0, 0, -1);
 
-    // Spacings 77, 85 and 133 put a store write on the winner's read
-    $display("sending at spacings of 65 to 133 cycles");
+    $display("sending at spacings %0d %0d %0d %0d %0d %0d %0d %0d", spacing[0], spacing[1],
+             spacing[2], spacing[3], spacing[4], spacing[5], spacing[6], spacing[7]);
     foreach (spacing[n]) begin
       idle(spacing[n] - 64);
       send(n % 6, 0, -1);
     end
 
     $display("sending a protocol error");
+    guard();
     send(2, 0, 10);
+    guard();
     send(4, 0, -1);
 
     $display("resetting the core in mid-traffic, start in the first cycle after");
+    guard();
     send(1, 0, -1);
+    guard();
     send(2, 0, -1);
+    guard();
     send(3, 0, -1);
+    guard();
     send(4, 0, -1);
     reset_core(3);
     send(5, 0, -1);
+    guard();
     send(6, 0, -1);
-    idle(150);
+
+    // Reset again late in the output of the first codeword after the reset,
+    // before the second one leaves
+    idle(EXPECTED_LATENCY - EXPECTED_SPACING - 10);
     reset_core(1);
     send(7, 0, -1);
+    guard();
     send(0, 0, -1);
 
     $display("sending in bypass and hard-decision modes");
+    guard();
     axi_write(8'h04, 32'd1);
     send(3, 0, -1);
+    guard();
     axi_write(8'h04, 32'd2);
     send(8, 1, -1);
+    guard();
     send(2, 0, -1);
+    guard();
     send(1, 0, 20);
+    guard();
     axi_write(8'h04, 32'd0);
     stray();
     send(4, 0, -1);
