@@ -227,7 +227,8 @@ global_connect
 
 # Remove the tie cells and nets that are left without loads
 set removed 0
-foreach net [lsort -unique $old_nets] {
+# Sort by ID, not by handle, whose text is a memory address that changes from run to run
+foreach net [lsort -unique -command {apply {{a b} {expr {[$a getId] - [$b getId]}}}} [lsearch -all -inline -not -exact $old_nets NULL]] {
   if {$net eq "NULL" || [llength [$net getBTerms]] > 0} continue
   set ties {}
   set loads 0

@@ -68,3 +68,10 @@ set route_cap_margin 15
 set duplicate_fanout 24
 set duplicate_target 32
 set duplicate_margin 150
+
+# Undo a register's copies unless they raise its worst slack by 5 ps. A
+# smaller gain on placement estimates is lost at sign-off: the extracted
+# wires moved a path by up to 2.4 ps against its estimate, and two routings
+# of one placement that differed only in object order ended 5.0 ps apart
+# (runs 019 and 020).
+set duplicate_gain 5
