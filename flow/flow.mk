@@ -128,7 +128,11 @@ $(B)/6_final.gds $(B)/6_final.v $(B)/6_final.def: $(B)/6_final.odb
 check_floorplan: $(B)/4_place.odb
 	$(OPENROAD) -no_splash -no_init -exit scripts/check_floorplan.tcl 2>&1 | tee $(B)/logs/check_floorplan.log
 
-image: doc/images/barcoo_rsd_placed.png doc/images/barcoo_rsd_routed.png
+image: doc/images/barcoo_rsd_units.png doc/images/barcoo_rsd_placed.png doc/images/barcoo_rsd_routed.png
+doc/images/barcoo_rsd_units.png: $(B)/4_place.odb flow/unit_image.tcl
+	@mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen IMAGE_FILE=$@ $(OPENROAD) -no_splash -no_init -gui -exit flow/unit_image.tcl 2>&1 | tee $(B)/logs/image_units.log
+	convert $@ -colors 16 PNG8:$@
 doc/images/barcoo_rsd_placed.png: $(B)/5_duplicate.odb flow/image.tcl
 	$(call layout_image,5_duplicate)
 doc/images/barcoo_rsd_routed.png: $(B)/6_final.odb flow/image.tcl

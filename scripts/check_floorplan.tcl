@@ -40,6 +40,10 @@ proc is_tap {inst} {
   expr {[[$inst getMaster] getType] eq "CORE_WELLTAP"}
 }
 
+proc unit_of {name} {
+  expr {[string first / $name] > 0 ? [lindex [split $name /] 0] : "top"}
+}
+
 # Check utilization at the floorplan, standard cells and macros against the core
 set block [open_db $floorplan_db]
 set used 0
@@ -74,36 +78,176 @@ foreach inst [$block getInsts] {
     lappend cells $inst
   }
 }
+puts "[llength $cells] standard cells and taps, [llength $macros] macros"
 
-# Check the placed utilization of each region, all cells inside it against
-# its free row area, and report how many of its unit's cells it holds
-set row_boxes [lmap row [$block getRows] { $row getBBox }]
+# Read each band's box, which the floorplan records
+set band_boxes {}
+foreach band [concat [dict keys $bands] south] {
+  set property [odb::dbStringProperty_find $block "band $band"]
+  if {$property eq "NULL"} {
+    item "band $band" 0 "no box in the database"
+    continue
+  }
+  dict set band_boxes $band [$property getValue]
+}
+
+# Sum each unit's cell area and its area-weighted centre, and the area that
+# lies in its band and in its region
+set unit_area {}
+foreach inst $cells {
+  if {[is_tap $inst]} continue
+  set unit [unit_of [$inst getName]]
+  set box [$inst getBBox]
+  set area [box_area $box]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {![dict exists $unit_area $unit]} {
+    foreach sum {unit_area unit_x unit_y unit_in_band unit_in_region} {
+      dict set $sum $unit 0
+    }
+  }
+  dict set unit_area $unit [expr {[dict get $unit_area $unit] + $area}]
+  dict set unit_x $unit [expr {[dict get $unit_x $unit] + $area * [um $x]}]
+  dict set unit_y $unit [expr {[dict get $unit_y $unit] + $area * [um $y]}]
+  lappend unit_places($unit) $x $y $area
+}
+
+proc share_inside {unit box} {
+  global unit_places unit_area
+  lassign $box x0 y0 x1 y1
+  set inside 0
+  foreach {x y area} $unit_places($unit) {
+    if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+      set inside [expr {$inside + $area}]
+    }
+  }
+  expr {$inside / [dict get $unit_area $unit]}
+}
+
+# Find each band's units by name
+set all_units [lsort -dictionary [dict keys $unit_area]]
+set unit_band {}
+foreach {band patterns} [concat $bands [list south $south_units]] {
+  foreach pattern $patterns {
+    set matched [lsearch -all -inline -glob $all_units $pattern]
+    if {$matched eq ""} {
+      item "units $pattern" 0 "no unit of band $band matches"
+    }
+    foreach unit $matched {
+      dict set unit_band $unit $band
+    }
+  }
+}
+
+# Check that each unit's cells lie in its band, at least the share that the
+# specification gives, and report how much of each unit its region holds
+set region_boxes {}
 foreach region [$block getRegions] {
   set box [lindex [$region getBoundaries] 0]
+  dict set region_boxes [$region getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set centre_x {}
+dict for {unit band} $unit_band {
+  set area [dict get $unit_area $unit]
+  set x [expr {[dict get $unit_x $unit] / $area}]
+  set y [expr {[dict get $unit_y $unit] / $area}]
+  dict set centre_x $unit $x
+  set in_band 0
+  if {[dict exists $band_boxes $band]} {
+    set in_band [share_inside $unit [dict get $band_boxes $band]]
+  }
+  set region_note "no region"
+  if {[dict exists $region_boxes $unit]} {
+    set region_note [format "%.1f%% in its region" [expr {100 * [share_inside $unit [dict get $region_boxes $unit]]}]]
+  }
+  item "unit $unit" [expr {$in_band >= $band_share_limit}] \
+    [format "centre (%.1f, %.1f), %.1f%% of %.0f um2 in band %s (at least %.0f%%), %s" \
+      $x $y [expr {100 * $in_band}] $area $band [expr {100 * $band_share_limit}] $region_note]
+}
+
+# Report the units of no band
+foreach unit $all_units {
+  if {[dict exists $unit_band $unit]} continue
+  set area [dict get $unit_area $unit]
+  puts [format "%-4s %-22s centre (%.1f, %.1f), %.0f um2, in no band" "" "unit $unit" \
+    [expr {[dict get $unit_x $unit] / $area}] [expr {[dict get $unit_y $unit] / $area}] $area]
+}
+
+# Check that the units' centres run from west to east in the order of their
+# bands: no unit may lie west of a unit in a band before its own
+set order 0
+set band_names [dict keys $bands]
+dict for {unit band} $unit_band {
+  set rank [lsearch $band_names $band]
+  if {$rank < 0 || ![dict exists $centre_x $unit]} continue
+  set x [dict get $centre_x $unit]
+  set behind {}
+  dict for {other other_band} $unit_band {
+    set other_rank [lsearch $band_names $other_band]
+    if {$other_rank >= 0 && $other_rank < $rank && [dict get $centre_x $other] > $x} {
+      lappend behind [list $other [dict get $centre_x $other] $other_band]
+    }
+  }
+  if {$behind ne ""} {
+    lassign [lindex [lsort -real -decreasing -index 1 $behind] 0] other other_x other_band
+    item "order $unit" 0 [format "centre x %.1f in band %s lies west of %s at %.1f in band %s (%d units of earlier bands in all)" \
+      $x $band $other $other_x $other_band [llength $behind]]
+    incr order
+  }
+}
+if {$order == 0} {
+  item "order" 1 "unit centres run [join $band_names { to }] from west to east"
+}
+
+# Check that each SRAM lies in its band, and the delay buffers against the
+# north edge
+set sram_bands {fakeram_32x46 store fakeram7_256x32 chien fakeram_256x64 east}
+foreach macro $macros {
+  set master [[$macro getMaster] getName]
+  set box [$macro getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set found none
+  dict for {band band_box} $band_boxes {
+    lassign $band_box x0 y0 x1 y1
+    if {$band ne "south" && $x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+      set found $band
+    }
+  }
+  set planned [dict get $sram_bands $master]
+  set detail "in band $found, planned $planned"
+  set ok [expr {$found eq $planned}]
+  if {$master ne "fakeram_32x46"} {
+    set gap [um [expr {[$core yMax] - [$box yMax]}]]
+    append detail [format ", %.2f um from the north edge" $gap]
+    set ok [expr {$ok && $gap <= $macro_halo}]
+  }
+  item "place [$macro getName]" $ok $detail
+}
+
+# Check the placed utilization of each region that remains, all cells inside
+# it against its free row area
+set row_boxes [lmap row [$block getRows] { $row getBBox }]
+dict for {name box} $region_boxes {
+  lassign $box x0 y0 x1 y1
   set free 0
   foreach row $row_boxes {
-    set width [expr {min([$row xMax], [$box xMax]) - max([$row xMin], [$box xMin])}]
-    set height [expr {min([$row yMax], [$box yMax]) - max([$row yMin], [$box yMin])}]
+    set width [expr {min([$row xMax], $x1) - max([$row xMin], $x0)}]
+    set height [expr {min([$row yMax], $y1) - max([$row yMin], $y0)}]
     if {$width > 0 && $height > 0} {
       set free [expr {$free + [um $width] * [um $height]}]
     }
   }
   set used 0
-  set members 0
-  set inside 0
   foreach inst $cells {
     lassign [$inst getLocation] x y
-    set member [string match [$region getName]/* [$inst getName]]
-    incr members $member
-    if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+    if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
       set used [expr {$used + [box_area [$inst getBBox]]}]
-      incr inside $member
     }
   }
   set fraction [expr {$free > 0 ? $used / $free : 1}]
-  item "region [$region getName]" [expr {$fraction <= $region_limit}] \
-    [format "%.1f%% of %.0f um2 placed, limit %.0f%%, holds %.0f%% of its unit's cells" \
-      [expr {100 * $fraction}] $free [expr {100 * $region_limit}] [expr {100.0 * $inside / max(1, $members)}]]
+  item "region $name" [expr {$fraction <= $region_limit}] \
+    [format "%.1f%% of %.0f um2 placed, limit %.0f%%" [expr {100 * $fraction}] $free [expr {100 * $region_limit}]]
 }
 
 # Check that no standard cell lies in a macro's halo

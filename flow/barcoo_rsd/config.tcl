@@ -35,16 +35,23 @@ set aspect_ratio 1.6
 set core_margin 2.16
 set macro_halo 2.16
 set region_utilization 0.54
+set placer_pin_area 0.033
 set region_limit 0.75
 
-# Units by band from west to east
-set west_units {u_syndrome u_input u_updater u_tracker u_queue}
-set engine_units {u_engine0}
-if {$num_engines == 2} {
-  set engine_units {u_engine0 g_engine1.u_engine1}
+# Least share of each unit's cell area inside its band, the specification's
+# limit for the placed design
+set band_share_limit 0.80
+
+# Units by band from west to east, by instance name, and the units in the
+# Chien band's spine under the 256x32 delay buffer, from the north
+set bands {
+  west {u_syndrome u_input u_updater u_tracker u_queue}
+  engine {*u_engine*}
+  store {u_store}
+  chien {u_chien* u_delay u_winner u_sequencer}
+  east {u_forney u_output}
 }
-set chien_units {u_chien0 u_chien1 u_chien2 u_chien3 u_chien4 u_chien5 u_chien6 u_chien7 u_winner}
-set east_units {u_forney u_output}
+set spine_units {u_delay u_winner u_sequencer}
 set south_units {u_regs}
 
 # Placement

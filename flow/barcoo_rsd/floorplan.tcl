@@ -5,7 +5,10 @@ read_views
 read_stage 1_scan
 set block [ord::get_db_block]
 
-# Sum cell area by unit, and find the macros
+# Sum cell area by unit, and find the macros. Cells outside every unit count
+# as the top level. The global placer spreads a cell with many pins as if it
+# were larger, so a unit's regions are sized from the larger of each cell's
+# area and its signal pins' share.
 set unit_area {}
 set macro_insts {}
 set cell_area 0
@@ -19,11 +22,48 @@ foreach inst [$block getInsts] {
     continue
   }
   set cell_area [expr {$cell_area + $area}]
-  set unit [lindex [split [$inst getName] /] 0]
+  set pins 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+      incr pins
+    }
+  }
+  set unit [unit_of [$inst getName]]
   if {![dict exists $unit_area $unit]} {
     dict set unit_area $unit 0
   }
-  dict set unit_area $unit [expr {[dict get $unit_area $unit] + $area}]
+  dict set unit_area $unit [expr {[dict get $unit_area $unit] + max($area, $pins * $placer_pin_area)}]
+}
+
+# Find each band's units by name, so that the engine count comes from the
+# netlist. Units are taken in the order of their own names, without the
+# generate block that may hold them (g_engine1.u_engine1 after u_engine0).
+proc units_matching {patterns} {
+  global unit_area
+  set found {}
+  foreach pattern $patterns {
+    set matched [lsearch -all -inline -glob [dict keys $unit_area] $pattern]
+    if {$matched eq ""} {
+      flow_fail "no unit matches $pattern"
+    }
+    set keyed [lmap unit $matched { list [lindex [split $unit .] end] $unit }]
+    lappend found {*}[lmap pair [lsort -dictionary -index 0 $keyed] { lindex $pair 1 }]
+  }
+  return $found
+}
+
+set banded {}
+dict for {band patterns} $bands {
+  set ${band}_units [units_matching $patterns]
+  lappend banded {*}[set ${band}_units]
+  puts "Band $band holds [set ${band}_units]"
+}
+set south_units [units_matching $south_units]
+set spine_units [units_matching $spine_units]
+lappend banded {*}$south_units top
+set free_units [lsearch -all -inline -not -regexp [lsort -dictionary [dict keys $unit_area]] "^([join $banded |])$"]
+if {$free_units ne ""} {
+  flow_fail "units in no band: $free_units"
 }
 
 # Size the core from the scan netlist at 54% utilization, 1.6:1 with the
@@ -77,55 +117,85 @@ lassign [size_of [lindex $store 0]] store_macro_width store_height
 lassign [size_of $reliabilities] reliabilities_width sram_height
 lassign [size_of $hard] hard_width
 
-# Size the bands from their units' area over the core height. The east band
-# also holds both delay buffers side by side against the north edge, with
-# room between them for hold buffers on the hard-decision pins. The store
-# band holds the candidate store and the register block under it.
-set sram_gap 10.8
+# Size the bands from their units' area. The Chien band has a spine between
+# its two columns of counters, which holds the 256x32 delay buffer against
+# the north edge and its own units under it. The east band holds Forney
+# under the 256x64 delay buffer and the output stage along the out_* pins.
+# The store band holds the candidate store and the register block under it.
 set sram_row [expr {$sram_height + $macro_halo}]
-set east_width [expr {max([needed_area $east_units] / ($core_height - $sram_row),
-  $macro_halo + $reliabilities_width + $sram_gap + $hard_width)}]
-set store_width [expr {max([needed_area $south_units] / ($core_height / 4),
-  $store_macro_width + 4 * $macro_halo)}]
+set free_height [expr {$core_height - $sram_row}]
+set output_from 0.05
+set output_to [expr {($free_height - 2 * $macro_halo) / $core_height}]
+set output_width [expr {max([needed_area u_output] / (($output_to - $output_from) * $core_height), $macro_halo)}]
+set store_width [expr {max([needed_area $south_units] / ($core_height / 3), $store_macro_width + 4 * $macro_halo)}]
+set spine_width [expr {max([needed_area $spine_units] / $free_height, $reliabilities_width + 2 * $macro_halo)}]
+set counters [lsearch -all -inline -not -regexp $chien_units "^([join $spine_units |])$"]
+set half [expr {[llength $counters] / 2}]
 set west_width [expr {[needed_area $west_units] / $core_height}]
-set engine_width [expr {[needed_area $engine_units] / $core_height}]
-set chien_width [expr {[needed_area $chien_units] / $core_height}]
+set column [expr {[needed_area [lrange $counters 0 $half-1]] / $core_height}]
+set forney_width [expr {[needed_area u_forney] / $free_height}]
 
-# Share the rest of the width, which the free units use, among the three
-# logic bands
-set scale [expr {($core_width - $east_width - $store_width) / ($west_width + $engine_width + $chien_width)}]
-set west_width [expr {$west_width * $scale}]
-set engine_width [expr {$engine_width * $scale}]
-set chien_width [expr {$chien_width * $scale}]
+# Give each engine a region at most twice as tall as it is wide, because its
+# broadcast loop reaches every processing element. With one engine the band
+# is then shorter than the core.
+set engine_count [llength $engine_units]
+set engine_need [tcl::mathfunc::max {*}[lmap unit $engine_units { needed_area $unit }]]
+set engine_height [expr {min($core_height / $engine_count, sqrt(2 * $engine_need))}]
+set engine_width [expr {$engine_need / $engine_height}]
+
+# Share the width that is left among the logic columns
+set fixed [expr {$store_width + $spine_width + $output_width}]
+set scale [expr {($core_width - $fixed) / ($west_width + $engine_width + 2 * $column + $forney_width)}]
+foreach name {west_width engine_width column forney_width} {
+  set $name [expr {[set $name] * $scale}]
+}
+set chien_width [expr {2 * $column + $spine_width}]
+set east_width [expr {$forney_width + $output_width}]
+if {$east_width < $hard_width + $macro_halo} {
+  flow_fail "the east band is narrower than the 256x64 delay buffer"
+}
 set west_x $x0
 set engine_x [expr {$west_x + $west_width}]
 set store_x [expr {$engine_x + $engine_width}]
 set chien_x [expr {$store_x + $store_width}]
+set spine_x [expr {$chien_x + $column}]
 set east_x [expr {$chien_x + $chien_width}]
-foreach band {west engine store chien east} {
-  set from [expr {([set ${band}_x] - $x0) / $core_width}]
-  set width [expr {[set ${band}_width] / $core_width}]
-  puts [format "Band %-6s from %4.1f%% to %4.1f%% of the width" $band [expr {100 * $from}] [expr {100 * ($from + $width)}]]
+puts [format "Logic columns scaled by %.3f to fill the core" $scale]
+
+# Record each band's box in the database, where the floorplan check finds it
+proc record_band {band x y width height} {
+  global block x0 core_width
+  set dbu 1000
+  set box [lmap value [list $x $y [expr {$x + $width}] [expr {$y + $height}]] { expr {round($value * $dbu)} }]
+  odb::dbStringProperty_create $block "band $band" $box
+  puts [format "Band %-6s from %4.1f%% to %4.1f%% of the width" $band \
+    [expr {100 * ($x - $x0) / $core_width}] [expr {100 * ($x + $width - $x0) / $core_width}]]
 }
 
-# Stack the candidate store at mid height in its band, pins facing east to
-# the Chien counters
+foreach band [dict keys $bands] {
+  record_band $band [set ${band}_x] $y0 [set ${band}_width] $core_height
+}
+
+# Stack the candidate store at mid height and over the register block, a
+# halo from the band's west side, so that its logic has the room by its pins,
+# which face east to the Chien counters
+set regs_height [expr {[needed_area $south_units] / $store_width}]
 set store_gap [expr {4 * $macro_halo}]
 set stack_height [expr {[llength $store] * $store_height + ([llength $store] - 1) * $store_gap}]
-set x [expr {$store_x + ($store_width - $store_macro_width) / 2}]
-set y [expr {($y0 + $y1 + $stack_height) / 2 - $store_height}]
+set x [expr {$store_x + $macro_halo}]
+set y [expr {max(($y0 + $y1 - $stack_height) / 2, $y0 + $regs_height + $macro_halo) + $stack_height - $store_height}]
 foreach inst $store {
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation MY
   set y [expr {$y - $store_height - $store_gap}]
 }
 
 # Put the delay buffers against the north edge, pins facing west: the
-# reliabilities facing the Chien counters, the hard decisions in the
+# reliabilities in the Chien band's spine, the hard decisions in the
 # north-east corner over Forney. Round their y down to the M4 pitch, because
 # place_macro puts the pins on tracks and would round it up past the core.
 set sram_y [expr {floor(($y1 - $sram_height) / 0.048) * 0.048}]
 place_macro -macro_name [$reliabilities getName] -orientation R0 \
-  -location [list [expr {$east_x + $macro_halo}] $sram_y]
+  -location [list [expr {$spine_x + $macro_halo}] $sram_y]
 place_macro -macro_name [$hard getName] -orientation R0 \
   -location [list [expr {$x1 - $hard_width}] $sram_y]
 foreach inst $macro_insts {
@@ -137,21 +207,66 @@ foreach inst $macro_insts {
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell
 
-# Keep each unit inside its own region, which other cells may share
+# Row area free of taps inside a box, in um2
+set row_boxes [lmap row [$block getRows] { $row getBBox }]
+set tap_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} {
+    lappend tap_boxes [$inst getBBox]
+  }
+}
+proc overlap {box x0 y0 x1 y1} {
+  set width [expr {min([$box xMax], $x1) - max([$box xMin], $x0)}]
+  set height [expr {min([$box yMax], $y1) - max([$box yMin], $y0)}]
+  expr {$width > 0 && $height > 0 ? $width * $height / 1e6 : 0}
+}
+proc free_area {x0 y0 x1 y1} {
+  global row_boxes tap_boxes
+  set area 0
+  foreach box $row_boxes {
+    set area [expr {$area + [overlap $box $x0 $y0 $x1 $y1]}]
+  }
+  foreach box $tap_boxes {
+    set area [expr {$area - [overlap $box $x0 $y0 $x1 $y1]}]
+  }
+  return $area
+}
+
+# Fence each unit in a region of its own. The regions tile the core, and
+# placement puts the few cells of no unit into the region of the unit that
+# they serve, because the global placer diverges when cells outside every
+# region have only the gaps between regions (run 002). Each region must start
+# under the placer's target density.
+set crowded {}
+proc on_sites {x} {
+  global x0 site_width
+  expr {round(1000 * ($x0 + round(($x - $x0) / $site_width) * $site_width))}
+}
+proc on_rows {y} {
+  global y0 row_height
+  expr {round(1000 * ($y0 + round(($y - $y0) / $row_height) * $row_height))}
+}
 proc unit_region {unit x y width height} {
-  global block
+  global block unit_area place_density crowded
+  set box [list [on_sites $x] [on_rows $y] [on_sites [expr {$x + $width}]] [on_rows [expr {$y + $height}]]]
   set region [odb::dbRegion_create $block $unit]
   $region setRegionType INCLUSIVE
-  set dbu 1000
-  odb::dbBox_create $region [expr {round($x * $dbu)}] [expr {round($y * $dbu)}] \
-    [expr {round(($x + $width) * $dbu)}] [expr {round(($y + $height) * $dbu)}]
+  odb::dbBox_create $region {*}$box
   set group [odb::dbGroup_create $region $unit]
   foreach inst [$block getInsts] {
-    if {[string match $unit/* [$inst getName]]} {
+    if {[string match $unit/* [$inst getName]] && ![[$inst getMaster] isBlock]} {
       $group addInst $inst
     }
   }
-  puts [format "Region %-10s %6.1f x %5.1f um at (%6.1f, %5.1f)" $unit $width $height $x $y]
+  set free [free_area {*}$box]
+  set density [expr {[dict get $unit_area $unit] / $free}]
+  lassign $box left bottom right top
+  puts [format "Region %-11s %6.1f x %5.1f um at (%6.1f, %5.1f), %4.1f%% of %6.1f um2 free" $unit \
+    [expr {($right - $left) / 1e3}] [expr {($top - $bottom) / 1e3}] [expr {$left / 1e3}] [expr {$bottom / 1e3}] \
+    [expr {100 * $density}] $free]
+  if {$density > $place_density} {
+    lappend crowded $unit
+  }
 }
 
 # Stack a list of units in a box, heights in proportion to area, the first on top
@@ -172,28 +287,30 @@ proc stack_regions {units x y width height} {
 # West band: input stage, syndromes, tracker, updater and queue
 stack_regions $west_units $west_x $y0 $west_width $core_height
 
-# Engine band: engine 0 north, engine 1 south
-stack_regions $engine_units $engine_x $y0 $engine_width $core_height
+# Engine band: the engines from north to south at mid height
+set engine_y [expr {($y0 + $y1 - $engine_count * $engine_height) / 2}]
+stack_regions $engine_units $engine_x $engine_y $engine_width [expr {$engine_count * $engine_height}]
 
-# Chien band: two columns of four counters around the winner select
-set winner_height [expr {$core_height * [dict get $unit_area u_winner] / ([needed_area $chien_units] * $region_utilization)}]
-set half [expr {($core_height - $winner_height) / 2}]
-set column [expr {$chien_width / 2}]
-stack_regions {u_chien0 u_chien1} $chien_x [expr {$y0 + $half + $winner_height}] $column $half
-stack_regions {u_chien4 u_chien5} [expr {$chien_x + $column}] [expr {$y0 + $half + $winner_height}] $column $half
-unit_region u_winner $chien_x [expr {$y0 + $half}] $chien_width $winner_height
-stack_regions {u_chien2 u_chien3} $chien_x $y0 $column $half
-stack_regions {u_chien6 u_chien7} [expr {$chien_x + $column}] $y0 $column $half
+# Chien band: the counters in two columns, the first half in the west one,
+# and the spine's units under the delay buffer
+stack_regions [lrange $counters 0 $half-1] $chien_x $y0 $column $core_height
+stack_regions [lrange $counters $half end] [expr {$spine_x + $spine_width}] $y0 $column $core_height
+stack_regions $spine_units $spine_x $y0 $spine_width $free_height
 
-# East band: Forney under the delay buffers, the output stage at the east edge
-set free_height [expr {$core_height - $sram_row}]
-set output_width [expr {[needed_area u_output] / ($free_height / 4)}]
-unit_region u_forney $east_x $y0 [expr {$east_width - $output_width}] $free_height
-unit_region u_output [expr {$x1 - $output_width}] [expr {$y0 + $free_height * 3 / 8}] $output_width [expr {$free_height / 4}]
+# Store band: the store logic around its SRAMs, the register block at the
+# south edge under the AXI pins
+record_band south $store_x $y0 $store_width $regs_height
+stack_regions $south_units $store_x $y0 $store_width $regs_height
+stack_regions $store_units $store_x [expr {$y0 + $regs_height}] $store_width [expr {$core_height - $regs_height}]
 
-# Register block at the south centre, under the store
-set regs_height [expr {[needed_area $south_units] / $store_width}]
-unit_region u_regs $store_x $y0 $store_width $regs_height
+# East band: Forney under the delay buffer, the output stage along the pins
+unit_region u_forney $east_x $y0 $forney_width $free_height
+unit_region u_output [expr {$x1 - $output_width}] [expr {$y0 + $output_from * $core_height}] \
+  $output_width [expr {($output_to - $output_from) * $core_height}]
+
+if {$crowded ne ""} {
+  flow_fail [format "starting density above the placement's target of %.0f%% in %s" [expr {100 * $place_density}] [join $crowded {, }]]
+}
 
 # Place pins by interface: stream in on the west, out on the east, AXI at
 # the south centre, clock, reset and scan on the north with the clock at
@@ -233,7 +350,7 @@ proc place_pin_row {names edge from to} {
 set stream_in [concat in_valid in_start [pin_names in_hard*] [pin_names in_rel*] [pin_names in_weak*]]
 place_pin_row $stream_in west 0.1 0.9
 set stream_out [concat out_valid out_start [pin_names out_data*] out_fail [pin_names out_corrections*] [pin_names out_winner*]]
-place_pin_row $stream_out east 0.05 [expr {($free_height - 2 * $macro_halo) / $core_height}]
+place_pin_row $stream_out east $output_from $output_to
 set centre [expr {($store_x + $store_width / 2 - $x0) / $core_width}]
 place_pin_row [lsort -dictionary [pin_names axi_*]] south [expr {$centre - 0.2}] [expr {$centre + 0.2}]
 place_pin_row [pin_names scan_in*] north 0.36 0.47
