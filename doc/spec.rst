@@ -251,6 +251,13 @@ parameter, because an engine is about 8,400 cells. Both settings are built
 from the same source and pass the same testbench. STATUS bits 9 to 8 (see
 :doc:`interface`) give the count that the block was built with.
 
+The block is built with one engine. The requirements estimate about 47,000
+placed cells, and with the same flow and settings one engine placed 51,097
+cells and two placed 59,814 (run 021), so one engine comes nearer. The
+planned size of the block is therefore about 51,000 placed cells, of which
+about 2,200 are tap cells. The two-engine setting remains the faster
+variant, built and tested but not laid out.
+
 Units and pipeline
 ------------------
 
@@ -513,38 +520,54 @@ Floorplan
 
 The block is a rectangle of 1.6:1 with its long side from west to east. Its
 core is sized from the scan-inserted netlist at 54% utilization, counting
-standard cells and macros: 7,970 um2 of cells and 1,258 um2 of macros give a
-core of 163 x 102 um. The data flow runs from west to east, and the units lie
-in bands in that order. Each band is sized from its units' synthesized area at
-54% over the core height, and the bands share the width that is left for the
-units that belong to no band (the sequencer, the store and delay-buffer
-logic).
+standard cells and macros: 6,865 um2 of cells and 1,258 um2 of macros give a
+core of 155.2 x 96.9 um and a die of 159.5 x 101.3 um. The data flow runs
+from west to east, and the units lie in bands in that order. Each band is
+sized from its units' area, and the logic bands are then scaled together to
+fill the width that the SRAM bands leave. A cell's area counts here as at
+least 0.033 um2 per signal pin, because the global placer spreads a cell with
+many pins as if it were larger.
 
 .. list-table::
    :header-rows: 1
 
    * - Band, from west
      - Units
-   * - about 0 to 22%
-     - input stage, syndromes, tracker and its queue, updater, next to the
-       ``in_*`` pins
-   * - about 22 to 44%
-     - engine 0 in the north half, engine 1 in the south half
-   * - about 44 to 53%
+   * - 0 to 25%
+     - input stage, syndromes, updater, tracker and its queue, stacked from
+       north to south next to the ``in_*`` pins
+   * - 25 to 43%
+     - the engine, in a region at most twice as tall as it is wide at mid
+       height, because its broadcast loop reaches every processing element
+   * - 43 to 52%
      - the three 32x46 store SRAMs stacked at mid height, pins facing east,
-       and the register block at the south edge under the AXI pins
-   * - about 53 to 77%
-     - the eight Chien counters in two columns of four, winner select
-   * - about 77 to 100%
-     - the 256x32 and 256x64 delay buffers side by side against the north
-       edge, pins facing west, with Forney and the output stage under them,
-       next to the ``out_*`` pins
+       with the store logic beside them, and the register block at the south
+       edge under the AXI pins
+   * - 52 to 85%
+     - the eight Chien counters in two columns of four, and between them a
+       spine with the 256x32 delay buffer against the north edge and the
+       delay-buffer logic, winner select and sequencer under it
+   * - 85 to 100%
+     - the 256x64 delay buffer in the north-east corner, Forney under it,
+       and the output stage along the ``out_*`` pins
 
-The bands guide the global placer rather than fence it, because fenced units
-left the rest of the logic too little room. Pins are placed by interface:
-``in_*`` on the west edge, ``out_*`` on the east edge, ``axi_*`` at the centre
-of the south edge, and ``clk``, ``rst_n`` and the scan pins on the north edge
-with ``clk`` at its centre.
+Each unit is fenced in a region of its own while the global placer runs. The
+regions tile the core, so the few cells of no unit join a region too: a port
+buffer the region nearest its pin, any other cell the region of the unit that
+it connects to most. Every region starts under the placer's target density.
+The regions are then removed, so that design repair and legalization can put
+buffers next to the cells that they drive, and these move cells only a few
+microns. The floorplan check reports each unit's centre and the share of its
+cell area inside its band, and holds the west-to-east order of the bands.
+Pins are placed by interface: ``in_*`` on the west edge, ``out_*`` on the
+east edge, ``axi_*`` at the centre of the south edge, and ``clk``, ``rst_n``
+and the scan pins on the north edge with ``clk`` at its centre.
+
+Fencing keeps each unit's first reset gates in its own region, so the reset
+tree that design repair builds from ``rst_n`` on the north edge reaches the
+output stage late. After design repair the worst path runs from ``rst_n`` to
+the output stage's registers at -44.5 ps (run 024), so setup is repaired with
+50 ps of margin at placement.
 
 The power grid has rails on M1 and M2 and a mesh of 1.6 um straps on M8
 (10.8 um pitch) and M9 (21.6 um pitch), which carries the supply pins. M5
@@ -577,9 +600,12 @@ outputs must be low from the first edge that samples it low.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 7794f23. The first whole sign-off run on the
-routed block found nothing that called for an RTL change: the bench, gate
-simulation, equivalence and the RTL check passed, and the misses lay in the
-flow and the constraints' lists. From the freeze on, an RTL change needs a
-reason from a sign-off report, a review finding or a failing test, and its
-run record gives that reason.
+The RTL is frozen at commit fe0c665, which builds the block with one engine.
+It was first frozen at 7794f23 with two engines. The change between the two
+has its reason in the cell counts: the first synthesis counted 57,076 cells
+and the signed-off layout of run 020 placed 59,768, 27% above the
+requirements' estimate of about 47,000, and with the same flow one engine
+placed 51,097 cells against 59,814 for two (run 021). The requirements accept
+one or two engines and ask for the count that comes nearest the estimate.
+From the freeze on, an RTL change needs a reason from a sign-off report, a
+review finding or a failing test, and its run record gives that reason.
