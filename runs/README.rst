@@ -170,6 +170,38 @@ judged markers.
      - 0
      - 0
      - 9,531
+   * - :doc:`021_engine_count`
+     - placement, one and two engines
+     - 39.1 and 47.2
+     - 0
+     - 5.0 and 4.1
+     -
+     -
+     - 8,123 and 9,219
+   * - :doc:`022_duplication_undo`
+     - register duplication (run 020's placement)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - :doc:`023_route_repeat`
+     - detailed routing, repeated
+     -
+     -
+     -
+     -
+     -
+     -
+   * - :doc:`024_unit_fences`
+     - placement, fenced units
+     - 53.0
+     - 0
+     - 5.3
+     -
+     -
+     - 8,123
 
 Runs 003 to 008 timed a netlist in which ABC had lost inversions, as run 010
 found. Their figures describe that netlist, not the RTL, and run 011 repeats
