@@ -54,9 +54,18 @@ else
   done
 fi
 
+# Take the engine count of design.json, or of NUM_ENGINES where it is set
+engines=${NUM_ENGINES:-$(python3 -c 'import json;print(json.load(open("design.json"))["defines"]["BARCOO_NUM_ENGINES"])')}
+if [ "$engines" != 1 ] && [ "$engines" != 2 ]; then
+  echo "FAIL: engine count '$engines' is neither 1 nor 2"
+  echo "0 passed, 1 failed"
+  exit 1
+fi
+echo "fourstate: $engines engines"
+
 # Compile with Icarus
 echo "fourstate: compiling ${#design[@]} design files"
-if ! iverilog -g2012 -o "$work/fourstate.vvp" -s fourstate_tb \
+if ! iverilog -g2012 -DBARCOO_NUM_ENGINES="$engines" -o "$work/fourstate.vvp" -s fourstate_tb \
     "$bench" "${design[@]}" "${memories[@]}" > "$work/compile.log" 2>&1; then
   tail -20 "$work/compile.log"
   echo "FAIL: compile"

@@ -9,6 +9,10 @@ module fourstate_tb;
   localparam int PORTS = 14;
   localparam int EXPECTED_CODEWORDS = 6;
 
+  // Stretch the timeline with one engine, whose starts are 128 cycles apart
+  localparam int ENGINES = `BARCOO_NUM_ENGINES;
+  localparam int STRETCH = 2 / ENGINES;
+
   logic        clk = 1'b0;
   logic        axi_aclk = 1'b0;
   logic        rst_n = 1'b0;
@@ -297,6 +301,8 @@ module fourstate_tb;
       core_next();
     end
     idle();
+    repeat (64 * (STRETCH - 1))
+      core_next();
   endtask
 
   task automatic wait_until(int target);
@@ -407,7 +413,7 @@ module fourstate_tb;
     send_codeword("A2, nine errors");
     make_codeword(0);
     send_codeword("A3, random");
-    wait_until(580);
+    wait_until(STRETCH * 580);
 
     // Assert rst_n alone with two codewords in flight
     make_codeword(1);
@@ -419,15 +425,15 @@ module fourstate_tb;
         send_codeword("B1, discarded");
       end
       begin
-        wait_until(680);
+        wait_until(STRETCH * 680);
         rst_n = 1'b0;
         $display("fourstate: cycle %0d: rst_n asserted", cycle);
-        wait_until(690);
+        wait_until(STRETCH * 690);
         rst_n = 1'b1;
         $display("fourstate: cycle %0d: rst_n released", cycle);
       end
     join
-    wait_until(720);
+    wait_until(STRETCH * 720);
 
     // Send one good and one short codeword
     make_codeword(1);
@@ -435,7 +441,7 @@ module fourstate_tb;
     send_codeword("C0, five errors");
     make_codeword(1);
     send_codeword("C1, protocol error", 10, 12);
-    wait_until(1100);
+    wait_until(STRETCH * 1100);
 
     report();
   end
@@ -453,27 +459,27 @@ module fourstate_tb;
     axi_read(8'h08);
 
     // Access while codewords pass
-    axi_wait_until(100);
+    axi_wait_until(STRETCH * 100);
     axi_read(8'h00);
     axi_write(8'h04, 32'h0000_0002);
     axi_read(8'h04);
     axi_write(8'h04, 32'h0000_0000);
     axi_read(8'h3C);
     axi_write(8'h00, 32'hFFFF_FFFF);
-    axi_wait_until(230);
+    axi_wait_until(STRETCH * 230);
     axi_write(8'h04, 32'h0000_0001);
-    axi_wait_until(300);
+    axi_wait_until(STRETCH * 300);
     axi_write(8'h04, 32'h0000_0000);
     axi_read(8'h10);
     axi_write(8'h24, 32'h0000_001F);
     axi_read(8'h18);
 
     // Read a counter during the core reset
-    axi_wait_until(682);
+    axi_wait_until(STRETCH * 682);
     axi_read(8'h14);
 
     // Abandon a write with its address held
-    axi_wait_until(740);
+    axi_wait_until(STRETCH * 740);
     axi_awaddr = 8'h04;
     axi_awvalid = 1'b1;
     axi_next();
@@ -491,7 +497,7 @@ module fourstate_tb;
       axi_read(8'h04);
     join
     axi_read(8'h08);
-    axi_wait_until(1060);
+    axi_wait_until(STRETCH * 1060);
     axi_read(8'h10);
     axi_read(8'h18);
     axi_read(8'h1C);
