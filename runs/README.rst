@@ -202,6 +202,14 @@ judged markers.
      -
      -
      - 8,123
+   * - :doc:`027_one_engine_signoff`
+     - sign-off (SIGNOFF PASS)
+     - 21.5
+     - 0
+     - 4.3
+     - 0
+     - 0
+     - 8,551
 
 Runs 003 to 008 timed a netlist in which ABC had lost inversions, as run 010
 found. Their figures describe that netlist, not the RTL, and run 011 repeats
