@@ -93,6 +93,18 @@ Figures
      - 93%, 90%
      - 90%, 85%
 
+The fences cost wire. The same netlist placed with the regions as guides
+only (the flow of a8cb9c2, built beside this run) routed with 238,029 um
+of wire against 290,216 um here, 22% less, and reached +29.7 ps of setup
+and +4.5 ps of hold on the flow's own extraction, against +21.5 ps and
++4.3 ps here. In the guided placement most units' cells lay outside their
+regions (run 011), so its shorter wires came with a floorplan that did not
+say where a unit lies.
+
+A clean clone of f9f14b8 with an empty build folder rebuilt the flow at 8
+threads and wrote the same databases as this run, byte for byte, from
+``1_synth.v`` to ``6_final.odb`` and ``6_final.v``.
+
 Not checked by this run: the hand-off views, since the sign-off
 configuration listed no ``[[rebuilt]]`` view yet, and ``make signoff``'s own
 step summary, since the own checks were run one by one.
