@@ -7,11 +7,15 @@ CONFIG := signoff/$(TOP).toml
 THREADS ?= 8
 RTL_FILES := rtl/barcoo_pkg.sv $(filter-out rtl/barcoo_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 BENCH_FILES := $(sort $(wildcard tb/*.sv)) $(sort $(wildcard tb/models/*.sv))
-TB_BUILD := build/tb_make
+# The bench build folder follows the engine count, set in flow/flow.mk
+TB_BUILD ?= build/tb_e$(NUM_ENGINES)
+BENCH_JOBS ?= 4
+SIGNOFF_JOBS ?= 8
 
 include flow/flow.mk
 
-.PHONY: test model cases unit fourstate fourstate_netlist check_slvt bench function early signoff clock_report scan_shift
+.PHONY: test model cases unit fourstate fourstate_netlist check_slvt check_cells bench check_latency function early signoff \
+	clock_report scan_shift check_views views_commit
 
 # Run everything that CI runs
 test:
@@ -45,11 +49,17 @@ fourstate_netlist: $(B)/1_synth.v
 check_slvt: $(B)/4_place.odb
 	scripts/check_slvt.tcl $(B)/4_place.odb
 
-# Build and run the top-level bench with the project's own Verilator build
+# Compare the placed cell count with the planned size
+check_cells: $(B)/4_place.odb
+	scripts/check_cells.tcl $(B)/4_place.odb
+
+# Build and run the top-level bench with the project's own Verilator build,
+# at the engine count of design.json or of the make line
 bench:
 	@mkdir -p $(TB_BUILD)
-	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module $(TOP)_tb \
-		--output-groups 4 --output-split-cfuncs 1000 -CFLAGS -O1 \
+	@echo "bench: NUM_ENGINES = $(NUM_ENGINES), built in $(TB_BUILD)"
+	verilator --binary --timing -j $(BENCH_JOBS) -Wno-fatal -Wno-lint -Wno-style --top-module $(TOP)_tb \
+		--output-groups 4 --output-split-cfuncs 1000 -CFLAGS -O1 -DBARCOO_NUM_ENGINES=$(NUM_ENGINES) \
 		-Mdir $(TB_BUILD) $(RTL_FILES) $(BENCH_FILES)
 	passed=0; failed=0; \
 	for run in $$(python3 -c 'import json;print(" ".join(a.split("=")[1] for a in json.load(open("design.json"))["bench"]["plusargs"]))'); do \
@@ -59,13 +69,17 @@ bench:
 	done; \
 	echo "bench: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
+# Check the latency of every bench run against its engine count
+check_latency:
+	scripts/check_latency.tcl $$(python3 -c 'import json;print(" ".join("$(TB_BUILD)/" + a.split("=")[1] + ".log" for a in json.load(open("design.json"))["bench"]["plusargs"]))')
+
 # Run the sign-off checks of the function group
 function:
-	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(SIGNOFF_JOBS)
 
 # Check the constraints and taps on the placed database
 early: $(B)/4_place.odb
-	signoff run $(CONFIG) --early $(B)/4_place.odb
+	signoff run $(CONFIG) --early $(B)/4_place.odb -j $(SIGNOFF_JOBS)
 
 # Build the block to GDS, run the whole sign-off command and the project's
 # own checks on the final layout
@@ -79,3 +93,14 @@ clock_report: $(B)/6_final.odb
 # Shift through every scan chain of the final netlist
 scan_shift: $(B)/6_final.odb
 	scripts/scan_shift/scan_shift.sh $(B)/6_final.v $(B)/scan_chains.txt
+
+# Check the hand-off views again, the timing models against the port budgets
+# included
+check_views: views
+	scripts/check_views.sh $(B)/views $(B)/6_final.odb
+
+# Copy the abstract and the timing models of the final layout into views/,
+# where they are committed
+views_commit: views
+	@mkdir -p views
+	cp $(B)/views/$(TOP).lef $(B)/views/$(TOP)_SS.lib $(B)/views/$(TOP)_FF.lib views/

@@ -1,56 +1,196 @@
 Integration notes
 =================
 
-``barcoo_rsd`` is a flat hard macro that you place four times in the
-transponder processor, between the symbol demapper and the deframer. The
-input stream pins are on the west edge, the output stream pins on the east
-edge, the AXI4-Lite pins at the centre of the south edge, and the clock,
-reset and scan pins on the north edge, with ``clk`` at its centre.
+``barcoo_rsd`` is a flat ASAP7 hard macro with one key-equation engine. An
+instance decodes one RS(255,239) codeword of 255 eight-bit symbols every 128
+cycles of the 1.125 GHz core clock, which is 255 x 8 bits x 1.125 GHz / 128
+= 17.9 Gb/s, so you place eight instances for one OTU4 line. Each codeword
+leaves a constant 280 cycles after its first symbol came in. The input
+stream pins are on the west edge, the output stream pins on the east edge,
+the AXI4-Lite pins at the centre of the south edge, and the clock, reset and
+scan pins on the north edge, with ``clk`` at its centre. Place the block so
+that its west edge faces the symbol demapper, which the input timing assumes
+to abut it.
+
+The abstract is 159.516 x 101.25 um. It obstructs every layer from M1 to M9 over
+the whole block, so the chip routes nothing across it. Signal pins are on M4
+(west and east) and M5 (north and south). ``VDD`` and ``VSS`` are the M9
+straps of the block's mesh.
 
 Clocks
 ------
 
 Drive ``clk`` with the core clock (889 ps) and ``axi_aclk`` with the core
-clock divided by two, with rising edges aligned. The block's timing closes
-paths between the two clocks as single-cycle paths. Keep the skew between the
-``clk`` and ``axi_aclk`` pins of each instance within 20 ps, in every mode
-and corner. The block's constraints add those 20 ps to the setup and hold
-uncertainty of every path between the two clocks, and nothing inside the
-block's timing model shows these paths to chip-level timing, so this limit is
-the only check you have on them.
+clock divided by two, with rising edges aligned. Both come from the chip's
+clock controller. The block has no synchronizer, and every path between the
+two clocks is timed as a single-cycle path of 889 ps.
 
-In scan shift, drive both clock pins from the one 200 MHz test clock and
-hold ``scan_en`` high.
+Keep the skew between the ``clk`` and ``axi_aclk`` pins of each instance
+within 20 ps, in every mode and at every corner. The block's constraints add
+these 20 ps to the setup and hold uncertainty of every path between the two
+clocks, and hold on those paths is met by 4.4 ps at FF
+after them. The timing models show only port arcs, so chip-level timing
+never sees these internal paths, and this limit is the only check that you
+have on them.
+
+The models give each clock pin the block's insertion delay as its minimum
+and maximum clock tree path (166.3 to 252.5 ps for ``clk`` at SS). The
+port budgets below count from the mean clock arrival at the block's
+registers, so the chip's tree must balance each clock pin against its own
+registers with that insertion delay, which a clock tree builder does when it
+reads the models. The inputs' hold arcs include the insertion delay too (up
+to 186.3 ps at SS), so a pin clocked together with the chip's
+registers would miss hold on every input.
+
+In scan shift, the clock controller drives both clock pins from one 200 MHz
+test clock.
 
 Resets
 ------
 
-``rst_n`` and ``axi_aresetn`` are synchronous to their own clocks, so you
-must release each of them from a register of that clock. Either reset can be
-asserted alone, as :doc:`interface` describes.
+``rst_n`` and ``axi_aresetn`` are active low and synchronous to their own
+clock, so you must assert and release each from a register of that clock.
+Either can be asserted alone. A domain is in reset from the first edge that
+samples its reset low until the first edge that samples it high, and no port
+of that domain accepts a transfer meanwhile.
 
-Stream timing
--------------
+.. list-table::
+   :header-rows: 1
 
-The block assumes an input delay of 355 ps on the west stream, since the
-demapper abuts it, and an output delay of 445 ps on the east stream. The
-AXI4-Lite pins take 890 ps each way against ``axi_clk``. Every output is
-driven directly by a register.
+   * - Reset asserted
+     - What the block does meanwhile
+   * - ``rst_n`` alone
+     - Input beats are dropped and not counted. ``out_*`` are low from the
+       first edge that samples ``rst_n`` low, and every codeword in flight
+       is discarded. The counters clear. AXI accesses to core-domain
+       registers complete with SLVERR, and the AXI domain, CONTROL
+       included, works normally.
+   * - ``axi_aresetn`` alone
+     - The AXI ready and valid outputs are low and an access in progress is
+       abandoned. CONTROL returns to 0, which the core uses from the next
+       start on. The core domain decodes on and keeps its counters.
+
+An access in the first AXI cycle after ``axi_aresetn`` is sampled high is
+taken at once, and a start sampled at the first edge that samples ``rst_n``
+high is accepted. The details are in :doc:`interface`.
+
+Scan
+----
+
+Every flop is a scan flop. The 12 chains run from ``scan_in[n]`` to
+``scan_out[n]`` and hold 472 flops each (chains 0 to 6) or 471 (chains 7 to 11). The few ``axi_clk``
+flops end one chain behind a lockup latch (DLLx1), which is open while the
+clock is low. The kit's scan flop has only an inverted output, so a chain of
+odd length inverts its data.
+
+``scan_en`` is sampled only at the rising edges of both clocks, by the scan
+flops and by the enable latches of the clock gates. It must meet setup and
+hold at those edges, and may change freely between them. Hold it low in
+functional mode. Shift runs at up to 200 MHz, with 40% of the test clock for
+the chip's paths to and from the scan pins in each direction. The timing
+models are written for functional mode with ``scan_en`` low, so they carry
+no arc for ``scan_en``, ``scan_in`` or ``scan_out``. Time shift with the
+netlist, the SPEF and ``barcoo_rsd.shift.sdc``.
+
+Port timing and drive
+---------------------
+
+The block was closed with the budgets and drivers below. Input and output
+delays count from the mean clock arrival at the block's registers of the
+clock named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Clock
+     - Input delay
+     - Output delay
+     - Driver and load assumed
+   * - ``in_*``
+     - west
+     - ``core_clk``
+     - 355 ps
+     -
+     - BUFx4_ASAP7_75t_L
+   * - ``out_*``
+     - east
+     - ``core_clk``
+     -
+     - 445 ps
+     - 8 fF
+   * - ``axi_*``
+     - south
+     - ``axi_clk``
+     - 890 ps
+     - 890 ps
+     - BUFx4_ASAP7_75t_L, 5 fF
+   * - ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
+     - north
+     - ``core_clk``
+     - 445 ps
+     - 445 ps
+     - BUFx4_ASAP7_75t_L, 5 fF
+
+Every output is driven by a register of its own clock, through the
+inverter or buffer that follows it, and no input reaches an output through
+logic alone. Every input that the block reads drives a single buffer next to
+its pin. The models carry no capacitance or transition limit on the pins, so
+keep each output's load at or below the load in the table, or buffer it at
+the pin.
+
+At SS the worst setup arc of the ``in_*`` pins is 226.8 ps
+against 889 - 355 = 534 ps, and the worst clock-to-output arc of the
+``out_*`` pins at 8 fF is 348.3 ps against 889 - 445 = 444 ps.
 
 Power
 -----
 
-The supplies enter on the M8 and M9 mesh. Signals and clocks use M7 and
-below. The static IR drop inside the block is within 3% of the supply with
-the mesh fed at its M9 straps (2.15%, 15.0 mV, in run 019). The chip's own drop down to the block's pins
-adds to it, so the chip's budget must leave room for the block's share.
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Source
+   * - power at the workload (typical corner)
+     - 38.5 mW
+     - sign-off power check, run 027
+   * - of which the five SRAMs (estimate)
+     - 15.9 mW
+     - sign-off power check, run 027
+   * - leakage at the typical corner
+     - 0.80 mW
+     - sign-off power check, run 027
+   * - leakage at SS (0.63 V, 100 C)
+     - 1.68 mW
+     - ``barcoo_rsd_SS.lib``, run 027
+   * - leakage at FF (0.77 V, 0 C)
+     - 0.73 mW
+     - ``barcoo_rsd_FF.lib``, run 027
+
+The workload is the testbench's sustained run, one codeword every 128
+cycles. The kit's SRAM Liberty is typical only, so every SRAM figure is an
+estimate.
+
+The supplies enter on the M9 straps ``VDD`` and ``VSS``. The block's static
+drop is checked against 3% per rail with the mesh fed at its M9 pins and
+each SRAM drawing the power of the kit's Liberty, about 3.2 mW, more than
+the 1.5 mW that the requirements assume. It was 1.63% (11.4 mV) on ``VDD``
+and 1.92% (13.5 mV) on ``VSS``. The chip's drop down to the block's M9 pins
+adds to the block's own, so the chip's grid must leave room for it. If the
+chip holds the whole path from bump to cell to 3% per rail, its own grid may
+drop at most 1.08% (7.6 mV) down to the block's pins.
 
 Hand-off views
 --------------
 
-``make views`` writes the GDS, LEF, the netlist, Liberty at SS and FF, SPEF
-and the SDC of each mode under ``build/barcoo_rsd/views``, from the final
-database of the block.
+``make views`` writes the views below under ``build/barcoo_rsd/views`` from
+the block's final database, and ``scripts/check_views.sh`` checks them.
+``make views_commit`` copies the abstract and both timing models into
+``views/``, where they are committed, and the sign-off command's rebuilt
+check holds the committed copies equal to the ones that it builds. The same
+database gives byte-identical abstract and models.
 
 .. list-table::
    :header-rows: 1
@@ -60,43 +200,57 @@ database of the block.
    * - ``barcoo_rsd.gds``
      - layout, with the SRAMs as empty cells
    * - ``barcoo_rsd.lef``
-     - abstract with the signal pins on M4 (west and east edges) and M5
-       (north and south edges), ``VDD`` and ``VSS`` on the M9 straps, and
-       each layer obstructed over the whole block
+     - abstract: outline, pins and obstructions (committed)
    * - ``barcoo_rsd.v``
      - netlist, without fill and tap cells
    * - ``barcoo_rsd.spef``
      - parasitics extracted from the layout
    * - ``barcoo_rsd_SS.lib``
-     - timing model ``barcoo_rsd_ss`` at SS (0.63 V, 100 C)
+     - timing model ``barcoo_rsd_ss`` at SS (0.63 V, 100 C), committed
    * - ``barcoo_rsd_FF.lib``
-     - timing model ``barcoo_rsd_ff`` at FF (0.77 V, 0 C)
+     - timing model ``barcoo_rsd_ff`` at FF (0.77 V, 0 C), committed
    * - ``barcoo_rsd.func.sdc``
-     - constraints of the functional mode
+     - constraints of functional mode
    * - ``barcoo_rsd.shift.sdc``
      - constraints of scan shift
 
 Each timing model comes from a session that loads its own corner alone, with
-the extracted parasitics and the functional constraints, so it times the
-functional mode and the scan ports have no arcs. The ports' driving cells and
-loads are left out while the model is written, because the model would
-otherwise count them into its arcs. Your own drivers and loads take their
-place. The models carry no OCV derate and no clock uncertainty, so the chip's
-own apply to them. Every arc counts from the clock pin and includes the
-block's clock insertion delay, which the ``clk`` and ``axi_aclk`` pins give
-as their clock tree paths.
+the extracted parasitics and the functional constraints. The ports' driving
+cells and loads are left out while a model is written, because the model
+would count them into its arcs, so your own drivers and loads take their
+place. The cell area is the block's outline, and the leakage is that of the
+corner. Every arc counts from the clock pin and includes the block's clock
+insertion delay.
 
-Both SDC files source the sign-off command's ``sdc.tcl``, which takes the
-port budgets from the mean clock arrival at the registers.
+The models do not carry the following, so chip-level timing must add or
+check them itself:
 
-``scripts/check_views.sh`` ends the rule. It fails when a view is missing or
-empty, when the abstract's pins differ from the netlist's ports or lie off
-their layers, when a model has no setup arc for ``in_valid`` or no arc to
-``out_valid``, or when the FF model's clock-to-output is not below the SS
-model's. It prints the setup and hold of ``in_valid`` and the clock-to-output
-of ``out_valid`` at each corner.
+- OCV derate and clock uncertainty. The models were written with the
+  block's 5% derate and uncertainty in force, and the model writer leaves
+  both out. Apply the chip's own.
+- the paths between ``clk`` and ``axi_aclk`` inside the block (see Clocks);
+- scan shift and the scan ports (see Scan);
+- capacitance and transition limits on the pins;
+- antenna figures on the abstract's pins, so the chip's antenna check sees
+  only its own side of each net that crosses the block's edge;
+- SRAM timing beyond the kit's typical-only Liberty, which the block's own
+  timing derates by 10%.
 
-On the layout of run 020 the check passed, with these arcs::
+Both SDC files source ``sdc.tcl`` of the sign-off installation, which
+defines ``at_mean_arrival``. To read them elsewhere, define that command
+with the same meaning.
 
-   views: SS in_valid setup 99.0 ps, hold 129.4 ps, out_valid clock-to-output 327.7 ps at 8 fF
-   views: FF in_valid setup 41.9 ps, hold 84.4 ps, out_valid clock-to-output 188.1 ps at 8 fF
+What is not signed off
+----------------------
+
+The sign-off command judges the block alone. These are outside it:
+
+- flat timing with the chip. Hold inside a block can read a few ps worse
+  in flat timing than alone, so time the chip flat with the netlist and
+  SPEF before you rely on the block's hold margin at FF;
+- the 20 ps between the two clock pins, which only the chip can check;
+- dynamic IR drop, and the static drop of the chip's own grid;
+- the SRAMs' timing and power, which rest on a typical-only model;
+- scan capture, which is timed as functional mode, and test coverage.
+
+The release run leaves no item open.

@@ -3,6 +3,7 @@
 
 set -u
 views=${1:-build/barcoo_rsd/views}
+database=${2:-$(dirname "$views")/6_final.odb}
 design=barcoo_rsd
 failures=0
 work=$(mktemp -d)
@@ -54,6 +55,37 @@ lef_pins() {
   ' "$1"
 }
 
+# List the abstract's size, pin shapes and obstructions in the form of
+# scripts/layout_facts.tcl
+lef_shapes() {
+  awk '
+    function micron(value) { return sprintf("%.3f", value) }
+    $1 == "SIZE" { print "size", micron($2), micron($4) }
+    $1 == "PIN" { pin = $2; section = "pin" }
+    $1 == "OBS" { section = "obs" }
+    section != "" && $1 == "LAYER" { layer = $2 }
+    section == "pin" && $1 == "RECT" { print "pin", pin, layer, micron($2), micron($3), micron($4), micron($5) }
+    section == "obs" && $1 == "RECT" { print "obs", layer, micron($2), micron($3), micron($4), micron($5) }
+    section == "pin" && $1 == "END" && $2 == pin { section = "" }
+    section == "obs" && $1 == "END" && NF == 1 { section = "" }
+  ' "$1"
+}
+
+# Name the edge of each pin shape: pin, layer, edge
+pin_edges() {
+  awk '
+    $1 == "size" { width = $2; height = $3 }
+    $1 == "pin" {
+      edge = "inside"
+      if ($4 + 0 == 0) edge = "west"
+      else if ($6 + 0 == width + 0) edge = "east"
+      else if ($5 + 0 == 0) edge = "south"
+      else if ($7 + 0 == height + 0) edge = "north"
+      print $2, $3, edge
+    }
+  ' "$1"
+}
+
 # Compare the abstract's pins with the netlist's ports and check their layers
 if [ -s "$views/$design.lef" ] && [ -s "$views/$design.v" ]; then
   lef_pins "$views/$design.lef" > "$work/lef_pins"
@@ -83,77 +115,93 @@ if [ -s "$views/$design.lef" ] && [ -s "$views/$design.v" ]; then
   done
 fi
 
-# List the tables of a Liberty model: pin, related pin, type, table, index, values
-liberty_tables() {
-  awk '
-    function inside(text) { sub(/^[^(]*\(/, "", text); sub(/\).*/, "", text); gsub(/"/, "", text); return text }
-    function quoted(text) { sub(/^[^"]*"/, "", text); sub(/".*/, "", text); gsub(/ /, "", text); return text }
-    /^ *library *\(/ { print "library", inside($0) }
-    /^ *cell *\(/ { print "cell", inside($0) }
-    /^ *pin *\(/ { pin = inside($0) }
-    /^ *timing *\(\)/ { related = "-"; type = "-" }
-    /related_pin/ { related = quoted($0) }
-    /timing_type/ { type = $3; sub(";", "", type) }
-    /^ *(cell_rise|cell_fall|rise_constraint|fall_constraint) *\(/ { table = $1; sub(/\(.*/, "", table); axis = "-" }
-    /index_1/ { axis = quoted($0) }
-    /values *\(/ { print "table", pin, related, type, table, axis, quoted($0) }
-  ' "$1"
-}
+# Compare the abstract with the layout: size, pin shapes by edge and layer,
+# and an obstruction over the whole block on every layer that holds shapes
+if [ -s "$views/$design.lef" ]; then
+  echo "views: reading the layout of $database"
+  if ! FACTS_DB=$database FACTS_FILE=$work/layout_facts openroad -no_splash -no_init -exit scripts/layout_facts.tcl \
+      > "$work/layout_facts.log" 2>&1 || [ ! -s "$work/layout_facts" ]; then
+    tail -5 "$work/layout_facts.log"
+    fail "cannot read the layout facts of $database"
+  else
+    lef_shapes "$views/$design.lef" > "$work/lef_shapes"
+    awk '$1 == "pin" { print $1, $2, $5, $6, $7, $8, $9 } $1 == "size" { print }' "$work/layout_facts" > "$work/layout_shapes"
+    lef_size=$(grep "^size" "$work/lef_shapes")
+    layout_size=$(grep "^size" "$work/layout_shapes")
+    if [ -z "$lef_size" ] || [ "$lef_size" != "$layout_size" ]; then
+      fail "abstract ${lef_size:-has no size}, layout $layout_size"
+    else
+      echo "views: abstract and layout are both ${lef_size#size } um"
+    fi
 
-# Worst value of a pin's tables of one type, taken at 8 fF where indexed
-worst_value() {
-  awk -v pin=$2 -v type=$3 -v load=8 '
-    $1 == "table" && $2 == pin && $3 == "clk" && $4 == type {
-      count = split($7, values, ",")
-      value = values[1]
-      if ($6 != "-") {
-        split($6, loads, ",")
-        for (i = 1; i < count && loads[i + 1] < load; i++);
-        if (i < count) {
-          value = values[i] + (values[i + 1] - values[i]) * (load - loads[i]) / (loads[i + 1] - loads[i])
-        }
-      }
-      if (found == "" || value > worst) worst = value
-      found = 1
-    }
-    END { if (found) printf "%.1f\n", worst }
-  ' "$1"
-}
+    # Compare every pin shape, then count them by edge and layer
+    grep "^pin" "$work/lef_shapes" | sort > "$work/lef_pin_shapes"
+    grep "^pin" "$work/layout_shapes" | sort > "$work/layout_pin_shapes"
+    if ! diff "$work/layout_pin_shapes" "$work/lef_pin_shapes" > "$work/shape_diff"; then
+      fail "abstract pin shapes differ from the layout (< layout, > abstract):"
+      head -20 "$work/shape_diff"
+    fi
+    { echo "$lef_size"; cat "$work/lef_pin_shapes"; } | pin_edges /dev/stdin | awk '{ print $3, $2 }' | sort | uniq -c > "$work/lef_edges"
+    { echo "$layout_size"; cat "$work/layout_pin_shapes"; } | pin_edges /dev/stdin | awk '{ print $3, $2 }' | sort | uniq -c > "$work/layout_edges"
+    if ! diff -q "$work/layout_edges" "$work/lef_edges" > /dev/null; then
+      fail "pin shapes by edge and layer differ (< layout, > abstract):"
+      diff "$work/layout_edges" "$work/lef_edges"
+    fi
+    awk '{ printf "views: %-6s %-3s %4d pin shapes\n", $2, $3, $1 }' "$work/lef_edges"
 
-# Check each Liberty model and report its main figures
+    # Check that each occupied layer is obstructed over the whole block, and
+    # no other layer
+    awk '$1 == "layer" { print $2 }' "$work/layout_facts" | sort > "$work/layout_layers"
+    awk '$1 == "obs" { print $2 }' "$work/lef_shapes" | sort -u > "$work/obs_layers"
+    if ! diff "$work/layout_layers" "$work/obs_layers" > "$work/layer_diff"; then
+      fail "obstructed layers differ from the layers with shapes (< layout, > abstract):"
+      cat "$work/layer_diff"
+    fi
+    read -r width height <<< "${lef_size#size }"
+    partial=$(awk -v width=${width:-0} -v height=${height:-0} '$1 == "obs" && !($3 + 0 == 0 && $4 + 0 == 0 && $5 + 0 == width + 0 && $6 + 0 == height + 0) { print $2 }' "$work/lef_shapes" | sort -u)
+    if [ -n "$partial" ]; then
+      fail "obstructions that do not cover the block on: $(echo $partial)"
+    fi
+    echo "views: obstructions on $(wc -l < "$work/obs_layers") layers: $(echo $(cat "$work/obs_layers"))"
+  fi
+fi
+
+# Check that each file to be committed names the rule that generates it
+for file in $design.lef ${design}_SS.lib ${design}_FF.lib; do
+  [ -s "$views/$file" ] || continue
+  if ! head -3 "$views/$file" | grep -q "Generated by make views"; then
+    fail "$file has no header that names its make rule"
+  fi
+  if grep -n -e "$(cd "$views" && pwd)" -e "build/" "$views/$file" | head -3 | grep -q .; then
+    fail "$file names a build folder, so it differs from build to build"
+  fi
+done
+
+# Read each model against the netlist, the abstract and the port budgets
 declare -A clock_to_output
 for corner in SS FF; do
   lib=$views/${design}_$corner.lib
   [ -s "$lib" ] || continue
-  library=${design}_${corner,,}
-  liberty_tables "$lib" > "$work/tables"
-  if ! grep -qx "library $library" "$work/tables"; then
-    fail "$lib does not name its library $library"
+  echo "views: reading the $corner model"
+  if scripts/read_liberty.py "$lib" --lef "$views/$design.lef" --netlist "$views/$design.v" > "$work/liberty_$corner" 2>&1; then
+    sed "s/^liberty:/views: $corner/" "$work/liberty_$corner"
+  else
+    cat "$work/liberty_$corner"
+    fail "$corner model does not pass scripts/read_liberty.py"
   fi
-  if ! grep -qx "cell $design" "$work/tables"; then
-    fail "$lib has no cell $design"
-  fi
-  setup=$(worst_value "$work/tables" in_valid setup_rising)
-  hold=$(worst_value "$work/tables" in_valid hold_rising)
-  output=$(worst_value "$work/tables" out_valid rising_edge)
-  if [ -z "$setup" ]; then
-    fail "$lib has no setup arc from clk for in_valid"
-  fi
-  if [ -z "$output" ]; then
-    fail "$lib has no timing arc from clk to out_valid"
-  fi
-  clock_to_output[$corner]=$output
-  echo "views: $corner in_valid setup ${setup:--} ps, hold ${hold:--} ps, out_valid clock-to-output ${output:--} ps at 8 fF"
+  clock_to_output[$corner]=$(awk '$2 == "figure" && $3 == "out_valid_clock_to_output_ps" { print $4 }' "$work/liberty_$corner")
 done
 
 # Check that the fast model is faster, which it is not when the slow
 # corner leaks into its session
 if [ -n "${clock_to_output[SS]:-}" ] && [ -n "${clock_to_output[FF]:-}" ]; then
   if awk -v slow=${clock_to_output[SS]} -v fast=${clock_to_output[FF]} 'BEGIN { exit !(fast < slow) }'; then
-    echo "views: FF clock-to-output is below SS"
+    echo "views: FF clock-to-output of out_valid ${clock_to_output[FF]} ps is below SS ${clock_to_output[SS]} ps"
   else
     fail "FF clock-to-output ${clock_to_output[FF]} ps is not below SS ${clock_to_output[SS]} ps"
   fi
+elif [ -s "$views/${design}_SS.lib" ] && [ -s "$views/${design}_FF.lib" ]; then
+  fail "no clock-to-output of out_valid read from both models"
 fi
 
 if [ $failures -gt 0 ]; then

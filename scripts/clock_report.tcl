@@ -96,13 +96,23 @@ proc at_corner {latencies corner} {
 
 # Report insertion delay and skew of each clock at each corner
 say "Clock latency at the registers, ps, midway between early and late arrival"
-say [format "%-9s %-6s %6s %8s %8s %8s %8s" clock corner sinks min mean max skew]
+say [format "%-9s %-6s %6s %8s %8s %8s %8s %8s" clock corner sinks min mean max skew limit]
+set skew_misses {}
 foreach {clock port} $tree_clocks {
   set latencies [register_latencies $clock [clock_sinks $clock]]
+
+  # Hold the skew to 5% of the period, so that every register, the port
+  # registers included, lies within 5% of the mean arrival that the port
+  # budgets count from
+  set limit [expr {0.05 * 1e12 * [[lindex [get_clocks $clock] 0] period]}]
   foreach corner [sta::scenes] {
     lassign [spread [at_corner $latencies $corner]] low mean high
     dict set clock_mean $clock $corner $mean
-    say [format "%-9s %-6s %6d %8.1f %8.1f %8.1f %8.1f" $clock $corner [dict size $latencies] $low $mean $high [expr {$high - $low}]]
+    set skew [expr {$high - $low}]
+    say [format "%-9s %-6s %6d %8.1f %8.1f %8.1f %8.1f %8.1f" $clock $corner [dict size $latencies] $low $mean $high $skew $limit]
+    if {$skew > $limit} {
+      lappend skew_misses [format "%s skew %.1f ps at %s is over %.1f ps" $clock $skew $corner $limit]
+    }
   }
 }
 
@@ -171,3 +181,9 @@ foreach corner [sta::scenes] {
 }
 close $report
 puts "Wrote $report_file"
+
+# Judge the skew once the report is whole
+if {[llength $skew_misses]} {
+  flow_fail [join $skew_misses "; "]
+}
+puts "Clock skew of every tree within its limit"

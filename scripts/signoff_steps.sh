@@ -1,7 +1,5 @@
 #!/usr/bin/env bash
-# Sign-off steps on the final layout: the sign-off command in full, then the
-# project's own checks of scan, four-state behaviour, SLVT share, outline and
-# utilization, and clock skew and insertion delay
+# Sign-off steps on the final layout
 
 set -u
 cd "$(dirname "$0")/.."
@@ -11,7 +9,7 @@ mkdir -p $log_dir
 source scripts/steps.sh
 B=build/barcoo_rsd
 
-require_tools signoff openroad verilator iverilog yosys klayout
+require_tools signoff openroad verilator iverilog yosys klayout tclsh
 
 # The sign-off command prints its verdict last; only SIGNOFF PASS passes
 signoff_run() {
@@ -19,11 +17,19 @@ signoff_run() {
   tail -1 $log_dir/signoff_run.out | grep -q "^SIGNOFF PASS "
 }
 
+# Build the hand-off views first, because the sign-off command compares
+# them with the committed copies
+step views make views
 step signoff_run signoff_run
+
+# Own checks: the latency reads the bench runs of the sign-off command, the
+# rest read the final layout
+step latency scripts/check_latency.tcl build/signoff/barcoo_rsd/bench/run.*.log
 step scan_shift scripts/scan_shift/scan_shift.sh $B/6_final.v $B/scan_chains.txt
 step fourstate_rtl scripts/fourstate/fourstate.sh
 step fourstate_final scripts/fourstate/fourstate.sh $B/6_final.v
 step slvt scripts/check_slvt.tcl $B/6_final.odb
+step cells scripts/check_cells.tcl $B/6_final.odb
 step floorplan env CHECK_DB=$B/6_final.odb openroad -no_splash -no_init -exit scripts/check_floorplan.tcl
 step clock_report env CLOCK_DB=$B/6_final.odb openroad -no_splash -no_init -exit scripts/clock_report.tcl
 

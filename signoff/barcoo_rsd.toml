@@ -10,6 +10,20 @@ synth = "build/barcoo_rsd/1_synth.v"
 odb = "build/barcoo_rsd/6_final.odb"
 gds = "build/barcoo_rsd/6_final.gds"
 
+# Hand-off views: the committed abstract and timing models must equal the
+# ones that make views builds from the final layout
+[[rebuilt]]
+committed = "views/barcoo_rsd.lef"
+built = "build/barcoo_rsd/views/barcoo_rsd.lef"
+
+[[rebuilt]]
+committed = "views/barcoo_rsd_SS.lib"
+built = "build/barcoo_rsd/views/barcoo_rsd_SS.lib"
+
+[[rebuilt]]
+committed = "views/barcoo_rsd_FF.lib"
+built = "build/barcoo_rsd/views/barcoo_rsd_FF.lib"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/barcoo_rsd.func.sdc"]
