@@ -117,6 +117,18 @@ $(B)/6_3_eco.stamp: $(B)/6_2_route.odb flow/eco.tcl flow/extract.tcl flow/barcoo
 $(B)/6_3_eco.odb: $(B)/6_3_eco.stamp
 	$(call openroad_stage,flow/eco.tcl,6_3_eco)
 
+# Test the ECO procedures on a routed database with a change of its own: a
+# buffer on a long net and three resized registers, then fill and the GDS,
+# all in a folder of the test's own
+ECO_TEST_INPUT ?= $(B)/6_2_route.odb
+ECO_TEST_DIR ?= $(B)/eco_test
+.PHONY: eco_test
+eco_test: $(ECO_TEST_INPUT)
+	@mkdir -p $(ECO_TEST_DIR)
+	ECO_TEST_INPUT=$(ECO_TEST_INPUT) ECO_TEST_DIR=$(ECO_TEST_DIR) \
+		$(OPENROAD) -no_splash -no_init -exit flow/eco_test.tcl 2>&1 | tee $(ECO_TEST_DIR)/eco_test.log
+	BACKEND_BUILD_DIR=$(ECO_TEST_DIR) $(OPENROAD) -no_splash -no_init -exit flow/finish.tcl 2>&1 | tee $(ECO_TEST_DIR)/6_final.log
+
 # Fill, the final database, DEF, netlist and GDS, and timing with
 # extracted wires
 $(B)/6_final.stamp: $(B)/6_3_eco.odb flow/finish.tcl $(SDC) $(SCRIPTS) FORCE
@@ -143,7 +155,7 @@ doc/images/barcoo_rsd_routed.png: $(B)/6_final.odb flow/image.tcl
 # own, and a check of them all
 .PHONY: views
 views: $(B)/views/barcoo_rsd.lef
-$(B)/views.stamp: $(B)/6_final.odb constraints/barcoo_rsd.func.sdc constraints/barcoo_rsd.shift.sdc flow/views.tcl scripts/check_views.sh $(SCRIPTS) FORCE
+$(B)/views.stamp: $(B)/6_final.odb constraints/barcoo_rsd.func.sdc constraints/barcoo_rsd.shift.sdc flow/views.tcl scripts/check_views.sh scripts/read_liberty.py scripts/layout_facts.tcl $(SCRIPTS) FORCE
 	$(stamp)
 $(B)/views/barcoo_rsd.lef: $(B)/views.stamp
 	VIEWS_STEP=abstract $(call openroad_stage,flow/views.tcl,views_abstract)

@@ -249,3 +249,107 @@ proc buffer_bare_inputs {} {
   global_connect
   puts "Input ports given a buffer: $added"
 }
+
+# Pins, places and cell types of a net, to find what an ECO touches
+proc net_signature {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName]/[[$iterm getMTerm] getName] [$inst getLocation] [[$inst getMaster] getName]]
+  }
+  lsort $pins
+}
+
+# Note each net's signature and each cell's type before an ECO changes them
+proc eco_snapshot {} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    dict set nets [$net getName] [net_signature $net]
+  }
+  set masters {}
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  list $nets $masters
+}
+
+# Open an ECO on the routed block: note what it may change, and take up the
+# global route with the routing stage's layer adjustment
+proc start_eco {} {
+  global max_routing_layer
+  set snapshot [eco_snapshot]
+  set_global_routing_layer_adjustment M2-$max_routing_layer 0.25
+  global_route -start_incremental
+  return $snapshot
+}
+
+# Legalize the cells that an ECO added or resized, with every other cell
+# locked where it is
+proc place_eco_cells {snapshot} {
+  set masters [lindex $snapshot 1]
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+        && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  check_placement -verbose
+}
+
+# Route an ECO that start_eco opened, and return the number of router
+# markers. Reports go to PREFIX_congestion.rpt and PREFIX_drc.rpt.
+proc route_eco {snapshot prefix} {
+  set block [ord::get_db_block]
+  set nets [lindex $snapshot 0]
+
+  # Drop the wires of every net whose pins changed or moved, and of every
+  # clock-rule net. The routing stage writes a clock-rule net's pin vias and
+  # pin patches tapered to the default rule, but the router of a new
+  # session reads them at the rule's double spacing, finds them too close
+  # to the M1 and M2 rails, and cannot repair them. Routed again here, they
+  # are tapered at the pins as in the routing stage.
+  set touched 0
+  set clock_rule 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {![dict exists $nets $name] || [dict get $nets $name] ne [net_signature $net]} {
+      incr touched
+    } elseif {[$net getNonDefaultRule] ne "NULL"} {
+      incr clock_rule
+    } else {
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "Nets to route again: $touched touched by the ECO, $clock_rule with the clock rule"
+  global_route -end_incremental -congestion_report_file ${prefix}_congestion.rpt
+
+  # Route, and call the router again when it stops on a pin without an
+  # access point (DRT-1231) on a net that it ripped up. A second call in the
+  # same session does not read the nets again but goes on from its own copy
+  # of the wires, so dropping wires between the calls would change nothing.
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {detailed_route -output_drc ${prefix}_drc.rpt -droute_end_iter 40 -verbose 1} message]} break
+    if {$message ne "DRT-1231" || $attempt == 3} {
+      error $message
+    }
+    puts "Routing again after $message"
+  }
+  set violations [detailed_route_num_drvs]
+  puts "Detailed route violations: $violations"
+  return $violations
+}
