@@ -573,9 +573,10 @@ The power grid has rails on M1 and M2 and a mesh of 1.6 um straps on M8
 (10.8 um pitch) and M9 (21.6 um pitch), which carries the supply pins. M5
 straps join the rails to the mesh at 10.8 um pitch, and the SRAMs' M4 pins
 to it at 1.08 um pitch, since each SRAM draws about 4.5 mA. Signals and
-clocks use M2 to M7. The kit's SRAM Liberty gives about 3.1 mW per SRAM at
-889 ps, more than the 1.5 mW that the requirements assume, so the grid is
-sized for the Liberty figure.
+clocks use M2 to M7. The kit's SRAM Liberty gives about 3.2 mW per SRAM at
+889 ps (15.9 mW for the five in run 027), more than the 1.5 mW that the
+requirements assume, so the grid is sized for the Liberty figure and the
+static drop is checked with it: 1.92% on the worse rail in run 027.
 
 Timing budget
 -------------

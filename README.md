@@ -121,17 +121,24 @@ The test command, which CI runs, is:
 | `make early` | the early sign-off run on the placed database |
 | `make check_floorplan` | the floorplan and scan check on the placed database |
 | `make check_slvt` | the SLVT share of the placed database |
+| `make check_cells` | the placed cell count against the specification's planned size |
+| `make check_latency` | the latency of every bench run against the specification's table |
 | `make final` | the flow from synthesis to the final database, DEF, netlist and GDS |
 | `make signoff` | builds the block to GDS, then runs the whole sign-off command and the project's own checks on the final layout, with a `N passed, N failed` summary |
-| `make views` | the hand-off views: GDS, LEF, netlist, Liberty at SS and FF, SPEF and SDC |
+| `make views` | the hand-off views: GDS, LEF, netlist, Liberty at SS and FF, SPEF and SDC, checked by `scripts/check_views.sh` |
+| `make check_views` | the views' check again: models against the port budgets, abstract against the layout |
+| `make views_commit` | copies the abstract and both timing models into `views/` |
+| `make eco_test` | a test ECO on the routed database (a buffer and three resized registers), routed and finished in its own folder |
 | `make scan_shift` | shifts through every scan chain of the final netlist |
 | `make clock_report` | clock skew and insertion delay of the final layout |
-| `make image` | the placed and routed layout pictures in `doc/images/` |
+| `make image` | the unit, placed and routed layout pictures in `doc/images/` |
 
 Build results go to `build/`, which is never committed. Each flow stage
-reruns when the content of its inputs changes, not their dates. The flow
-takes about 70 minutes on 8 threads from a clean checkout to GDS, and the
-sign-off command about 20 more.
+reruns when the content of its inputs changes, not their dates, and at a
+fixed thread count (`THREADS`, 8 by default) a rebuild writes the same
+databases byte for byte. The flow takes about 55 minutes on 8 threads from
+a clean checkout to GDS, and the sign-off command about 12 more. CI runs its
+steps in four lanes side by side in about 17 minutes.
 
 ## Documents
 
