@@ -155,19 +155,19 @@ Power
      - Source
    * - power at the workload (typical corner)
      - 38.5 mW
-     - sign-off power check, run 027
+     - sign-off power check, run 028
    * - of which the five SRAMs (estimate)
      - 15.9 mW
-     - sign-off power check, run 027
+     - sign-off power check, run 028
    * - leakage at the typical corner
      - 0.80 mW
-     - sign-off power check, run 027
+     - sign-off power check, run 028
    * - leakage at SS (0.63 V, 100 C)
      - 1.68 mW
-     - ``barcoo_rsd_SS.lib``, run 027
+     - ``barcoo_rsd_SS.lib``, run 028
    * - leakage at FF (0.77 V, 0 C)
      - 0.73 mW
-     - ``barcoo_rsd_FF.lib``, run 027
+     - ``barcoo_rsd_FF.lib``, run 028
 
 The workload is the testbench's sustained run, one codeword every 128
 cycles. The kit's SRAM Liberty is typical only, so every SRAM figure is an

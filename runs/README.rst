@@ -202,8 +202,24 @@ judged markers.
      -
      -
      - 8,123
+   * - :doc:`026_views`
+     - hand-off views (a8cb9c2's layout)
+     -
+     -
+     -
+     -
+     -
+     -
    * - :doc:`027_one_engine_signoff`
      - sign-off (SIGNOFF PASS)
+     - 21.5
+     - 0
+     - 4.3
+     - 0
+     - 0
+     - 8,551
+   * - :doc:`028_release`
+     - release 1.0 (SIGNOFF PASS, release bars)
      - 21.5
      - 0
      - 4.3

@@ -11,22 +11,26 @@ symbol.
 
 ![Routed barcoo_rsd](doc/images/barcoo_rsd_routed.png)
 
-The picture shows the routed block of run 027 (159.5 x 101.3 um die): the
-three 32x46 store SRAMs at 45% of the width, the 256x32 delay buffer in the
-Chien band and the 256x64 delay buffer in the north-east corner, and signal
-wires on M2 to M7. Fill and the supply mesh are hidden.
+The picture shows the routed block of release 1.0 (run 028, whose layout
+is byte for byte that of run 027): a 159.5 x 101.3 um die with the three
+32x46 store SRAMs at 45% of the width, the 256x32 delay buffer in the Chien
+band and the 256x64 delay buffer in the north-east corner, and signal wires
+on M2 to M7. Fill and the supply mesh are hidden.
 `doc/images/barcoo_rsd_units.png` shows the placed units in colours.
 
-**The block is signed off at one engine.** Run 027 built the flow of
-9237817 in a clone beside the locked limits, and the sign-off command passed
-on it with the lock compared: `SIGNOFF PASS barcoo_rsd: 28 passed`, in both
-modes at every corner. Its figures are recorded in `runs/signoff.csv`
-(ebe1de5). Release 1.0, a clean rebuild with the hand-off views compared,
-is not yet made.
+**Release 1.0 is commit ce6b975, and the block is signed off.** Run 028 is
+`make signoff` in a clean clone of ce6b975 with an empty build folder and
+the locked limits beside it: the flow rebuilt the block from RTL to GDS,
+built the hand-off views, and the sign-off command passed with the lock,
+the recorded figures and the committed views compared
+(`SIGNOFF PASS barcoo_rsd: 30 passed`), followed by the project's own checks
+(`10 passed, 0 failed`). `signoff run signoff/barcoo_rsd.toml --release` on
+the same build then passed with nothing open
+(`runs/028_release.rst`).
 
 ## Targets and results
 
-The figures come from run 027 (`runs/027_one_engine_signoff.rst`, flow of 9237817) unless a row says otherwise.
+The figures come from run 028, release 1.0 at ce6b975 (`runs/028_release.rst`), unless a row says otherwise. `runs/signoff.csv` holds them, recorded from run 027 at ebe1de5, whose layout is the same.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -37,14 +41,14 @@ The figures come from run 027 (`runs/027_one_engine_signoff.rst`, flow of 923781
 | Hold at FF, 8 ps uncertainty | slack >= 0 | +4.3 ps (func and shift) | extracted |
 | Clock tree | built, skew and port registers near the mean | 35.0 ps skew, 32.7 ps worst clock slew, 20.0 ps worst port-register offset | check `clocks` |
 | Slew and capacitance | within the Liberty limits | no pin over either limit at any corner | check `electrical` |
-| Placed cells | about 51,000 with one engine (requirements' estimate about 47,000) | 51,304 standard cells, 48,330 after synthesis | `scripts/check_cells.tcl`, run 021 |
+| Placed cells | about 51,000 with one engine (requirements' estimate about 47,000) | 51,304 standard cells without taps, 53,464 with the 2,160 taps (+4.8%), 48,330 after synthesis | check `placement`, `scripts/check_cells.tcl` |
 | Outline and utilization | 1.6:1, 54% at the floorplan | die 159.5 x 101.3 um (16,151 um2), core 155.2 x 96.9 um, 54% at the floorplan, 57.3% after routing | check `placement`, `scripts/check_floorplan.tcl` |
 | Static IR drop | at most 3% per rail | 1.92% (13.5 mV) on VSS, 1.63% (11.4 mV) on VDD, with the kit's SRAM Liberty power of about 3.2 mW per SRAM, more than the requirements' 1.5 mW | check `ir`, fed at the M9 pins |
 | Power | reported | 38.5 mW at the workload, 15.9 mW of it in the SRAMs (estimates), 0.80 mW leakage at the typical corner | check `power` |
 | Routing and DRC | clean | no overflow, 0 router markers, 0 judged DRC markers | check `drc` |
 | Scan | 12 chains, lockup latch between the clock trees | 12 chains, one lockup latch; the shift through every chain of the final netlist passes | `make scan_shift` |
 | SLVT share | at most 25% of cells | 18.2% of 51,304 cells | `scripts/check_slvt.tcl` |
-| Floorplan | bands from west to east in data-flow order | every unit at least 91% inside its band, centres in band order | `scripts/check_floorplan.tcl`, run 024 |
+| Floorplan | bands from west to east in data-flow order, regions under 75% | every unit at least 89% inside its band, centres in band order, regions 31 to 68% placed | `scripts/check_floorplan.tcl`, run 024 |
 | Clock skew and insertion per tree | reported | `core_clk` 35.0 ps skew, 224.4 ps mean insertion at SS over 5,598 registers; `axi_clk` 9.7 ps, 248.9 ps over 61 | `make clock_report` |
 | Flat timing across a hierarchy | applies to a block with hardened children | not applicable: `barcoo_rsd` is one flat level | |
 | Four-state simulation | no unknown control output after reset | passes on the RTL and on the final netlist | `scripts/fourstate/fourstate.sh` |
@@ -76,24 +80,47 @@ Closed:
 - constraints for `func` and `shift`, and the flow from synthesis to GDS in
   make rules, with the units fenced in their bands through global placement
   (run 024);
-- the whole sign-off of the one-engine block in both modes at every corner
-  (run 027), and the project's own checks on it;
+- release 1.0: the whole sign-off of the one-engine block in both modes at
+  every corner with the release bars, the project's own checks, and the
+  hand-off views held equal to the committed ones (run 028);
 - register duplication that undoes a copy that does not help its group
-  (run 022), and stages that repeat exactly at a fixed thread count
-  (run 023).
+  (runs 022 and 028), and a flow that rebuilds the same databases at a
+  fixed thread count (runs 023, 027 and 028);
+- the ECO stage's routing, which failed at the clock-rule nets' pin shapes
+  (run 025).
 
 Open:
 
-- release 1.0: the clean rebuild with the hand-off views held equal to the
-  committed ones, and the release run;
-- the ECO stage's test repair on the routed one-engine block;
+- the ECO stage's retry in a new session after a pin without access point
+  (DRT-1231), which the test ECO on the release layout needed, came after
+  release 1.0 (run 025); the release flow did not run the ECO, since its
+  extracted timing needed no repair;
 - three mutants survive in each draw at one engine (all modules and
   control logic), each invisible at the ports (`doc/verification.rst`);
-- hold at FF passes by 4.3 ps (run 027); the block has not been timed flat
-  inside a chip, where hold inside a block can read a few ps worse;
+- hold at FF passes by 4.3 ps; the block has not been timed flat inside a
+  chip, where hold inside a block can read a few ps worse;
+- the fences cost 22% more wire and 8 ps of setup against guided placement
+  (run 027);
+- the floorplan check lists the engine's clock buffers as units of no area
+  on the final database, which changes no verdict (run 028);
 - the hand-off Liberty carries no OCV derate and no clock uncertainty, so
   the chip's own apply to them (`doc/integration.rst`);
 - SRAM timing and power rest on typical-only Liberty (estimates).
+
+## Release 1.0
+
+Release 1.0 is commit ce6b975 (run 028). Its hand-off views come from the
+final database of that run by `make views`:
+
+| View | Where |
+|---|---|
+| abstract `barcoo_rsd.lef` | committed in `views/`, held equal by the sign-off check `rebuilt` |
+| timing models `barcoo_rsd_SS.lib`, `barcoo_rsd_FF.lib` | committed in `views/`, each written in a session of its own corner, held equal by `rebuilt` |
+| layout `barcoo_rsd.gds`, netlist `barcoo_rsd.v`, parasitics `barcoo_rsd.spef` | built in `build/barcoo_rsd/views/`, never committed |
+| constraints `barcoo_rsd.func.sdc`, `barcoo_rsd.shift.sdc` | copied from `constraints/` into `build/barcoo_rsd/views/` |
+
+`doc/integration.rst` says how to use them and what they do not model, and
+`runs/026_views.rst` reads the timing models against the port budgets.
 
 ## Using the repository
 
