@@ -308,17 +308,24 @@ proc place_eco_cells {snapshot} {
 }
 
 # Route an ECO that start_eco opened, and return the number of router
-# markers. Reports go to PREFIX_congestion.rpt and PREFIX_drc.rpt.
+# markers. Reports go to PREFIX_congestion.rpt and PREFIX_drc.rpt. When the
+# router stops on DRT-1231, the calling script runs again in a new session
+# and this one exits with its status.
 proc route_eco {snapshot prefix} {
   set block [ord::get_db_block]
   set nets [lindex $snapshot 0]
+  set stuck {}
+  if {[info exists ::env(ECO_STUCK_NETS)]} {
+    set stuck $::env(ECO_STUCK_NETS)
+  }
 
-  # Drop the wires of every net whose pins changed or moved, and of every
-  # clock-rule net. The routing stage writes a clock-rule net's pin vias and
-  # pin patches tapered to the default rule, but the router of a new
-  # session reads them at the rule's double spacing, finds them too close
-  # to the M1 and M2 rails, and cannot repair them. Routed again here, they
-  # are tapered at the pins as in the routing stage.
+  # Drop the wires of every net whose pins changed or moved, of every
+  # clock-rule net, and of each net that an earlier session could not
+  # reroute. The routing stage writes a clock-rule net's pin vias and pin
+  # patches tapered to the default rule, but the router of a new session
+  # reads them at the rule's double spacing, finds them too close to the M1
+  # and M2 rails, and cannot repair them. Routed again here, they are
+  # tapered at the pins as in the routing stage.
   set touched 0
   set clock_rule 0
   foreach net [$block getNets] {
@@ -328,28 +335,45 @@ proc route_eco {snapshot prefix} {
       incr touched
     } elseif {[$net getNonDefaultRule] ne "NULL"} {
       incr clock_rule
-    } else {
+    } elseif {$name ni $stuck} {
       continue
     }
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  puts "Nets to route again: $touched touched by the ECO, $clock_rule with the clock rule"
+  puts "Nets to route again: $touched touched by the ECO, $clock_rule with the clock rule, [llength $stuck] stuck before"
   global_route -end_incremental -congestion_report_file ${prefix}_congestion.rpt
 
-  # Route, and call the router again when it stops on a pin without an
-  # access point (DRT-1231) on a net that it ripped up. A second call in the
-  # same session does not read the nets again but goes on from its own copy
-  # of the wires, so dropping wires between the calls would change nothing.
-  for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route -output_drc ${prefix}_drc.rpt -droute_end_iter 40 -verbose 1} message]} break
-    if {$message ne "DRT-1231" || $attempt == 3} {
-      error $message
-    }
-    puts "Routing again after $message"
+  # Route. The router can stop on a pin without an access point (DRT-1231)
+  # when it rips up a routed net that meets the pin on the pin's M2 shape.
+  # It stops on the same pin at every call in the session, because a second
+  # call keeps the wires that the first one read, so run the whole script
+  # again in a new session that drops that net's wires before routing.
+  set command "detailed_route -output_drc ${prefix}_drc.rpt -droute_end_iter 40 -verbose 1"
+  if {![catch {tee -variable route_log $command} message]} {
+    set violations [detailed_route_num_drvs]
+    puts "Detailed route violations: $violations"
+    return $violations
   }
-  set violations [detailed_route_num_drvs]
-  puts "Detailed route violations: $violations"
-  return $violations
+  if {![regexp {\[ERROR DRT-1231\] Pin (\S+)/(\S+) does not have access point} $route_log -> inst_name pin_name]} {
+    error $message
+  }
+  if {[llength $stuck] >= 4} {
+    error "$message after dropping the wires of $stuck"
+  }
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ {}} $inst_name]]
+  }
+  if {$inst eq "NULL"} {
+    error "$message on a pin of no known cell, $inst_name"
+  }
+  lappend stuck [[[$inst findITerm $pin_name] getNet] getName]
+  puts "Starting again in a new session without the wires of [lindex $stuck end]"
+  set ::env(ECO_STUCK_NETS) $stuck
+  if {[catch {exec openroad -no_splash -no_init -exit [info script] >@ stdout 2>@ stderr}]} {
+    exit 1
+  }
+  exit 0
 }

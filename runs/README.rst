@@ -202,6 +202,14 @@ judged markers.
      -
      -
      - 8,123
+   * - :doc:`025_eco_test`
+     - test ECO on routed databases (SIGNOFF PASS on run 027's)
+     - 21.8
+     - 0
+     - 4.4
+     -
+     - 0
+     - 8,551
    * - :doc:`026_views`
      - hand-off views (a8cb9c2's layout)
      -
