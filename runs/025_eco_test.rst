@@ -158,8 +158,9 @@ now stands and started again once::
    Checked: u_queue/net5649 drives u_queue/eco_test_buffer5649, which drives output_protocol; 3 registers resized; every net routed
    ECO TEST PASS: 0 router markers, database .../6_3_eco.odb
 
-On layout A, it ran with ``route_eco`` as above but without the new
-session on DRT-1231, which it did not meet (282, 21, 23 and 0 markers).
+On layout A, it did not meet DRT-1231 and ended clean (282, 21, 23 and 0
+markers). It ran there twice, before and after the new session on DRT-1231
+was added to ``route_eco``, and wrote the same database byte for byte.
 Legalization moved the four new and resized cells by at most 0.6 um on
 both layouts, and the second session's detailed route on layout B took 18
 minutes. The test failed as it should with a database that does not exist,
