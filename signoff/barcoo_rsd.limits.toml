@@ -96,8 +96,14 @@ figure = "latency_spread_cycles"
 value = "bench_max_latency_cycles - bench_min_latency_cycles"
 max = 0
 
-# Outline: the 54% outline of the frozen two-engine scan netlist; a one-engine
-# outline from its own netlist is smaller
+# Outline: the 54% outline of the frozen two-engine scan netlist
 [[goal]]
 figure = "die_area_um2"
 max = 18320
+
+# Outline with one engine: the 54% outline of the frozen one-engine scan
+# netlist (159.5 x 101.3 um); the term is zero with two engines
+[[goal]]
+figure = "one_engine_die_area_um2"
+value = "die_area_um2 * (2 - bench_engines)"
+max = 16160
