@@ -9,7 +9,16 @@ same way, by a reviewer who had no part in it and got only the requirements
 and the specification, and who worked start spacings from 128 to 200
 cycles, early starts, a core reset in mid-codeword, the memories' depths and
 the latency through it. That review found no serious fault and gave the
-rows R3-1 to R3-7. Each row gives the failing case, its severity, the fix
+rows R3-1 to R3-7. The area recovery of release 1.1, which moved the
+forming of the syndrome deltas from the tracker to the updater and the
+counting of stray beats behind the input registers, was reviewed the same
+way by one reviewer. The reviewer worked a tracked symbol in the last beat,
+ties at the last position, the padding lane, codewords with fewer than three
+distinct reliabilities, core resets at five points, starts at the minimum
+spacing and the first delta's deadline at both settings, and DROPPED against
+clears, reads and resets, and checked the exponent arithmetic and the
+rotating register cycle by cycle in small scratch models. That review found
+no serious fault and gave the rows R4-1 to R4-3. Each row gives the failing case, its severity, the fix
 that went into the specification, and the test or run that covers it.
 
 .. list-table::
@@ -209,3 +218,41 @@ that went into the specification, and the test or run that covers it.
        every 128 with one engine, and that a start every 64 cycles loses
        every second codeword to the guard.
      - protocol run (starts at offsets 64 and 127 with one engine)
+   * - R4-1
+     - The Timeline put "tracker entries registered" at 66 beside "engine 0
+       loads" at 66, where a load in cycle 66 acts at the edge that ends it.
+       Read that way, the entries are valid only from 67, one edge after the
+       first delta terms are added, and step 1 takes the previous
+       codeword's entry 0 (position 254, weak bit 0 against position 0,
+       weak bit 7 gives the terms 0x01 in place of 0x80).
+     - minor
+     - The tracker section and the Timeline state the edges: beat 63 is
+       merged and the entries taken at the edge that ends cycle 65, and
+       they are valid from cycle 66.
+     - tracker unit bench (entries checked from cycle 66); updater unit
+       bench with noise on the entries outside their stable window; vector
+       sets at both settings
+   * - R4-2
+     - A clear of DROPPED at core edge C with a stray beat sampled at C and
+       a read at the next AXI edge must return 0. "The clear drops the beat"
+       left open whether the pending beat is masked in the read or only in
+       the next increment, and a design that masks only the increment
+       returns 1.
+     - minor
+     - The specification states that a flag set at the clear's edge masks
+       both the pending beat in the read and its count at the next edge,
+       for one cycle, and that the flag is reset with the core.
+     - register block unit bench (clear against a stray beat at the edge
+       before, at and after it, reads right after); CLEAR swept against
+       DROPPED in the top-level ``axi`` run
+   * - R4-3
+     - Two sentences were false at the minimum spacing with two engines:
+       the syndrome register does not hold still from the step 7 load to
+       the next start (that start is at offset 64, before the load at 122),
+       and the engine works on a codeword until the edge that ends cycle
+       138, not until the last load.
+     - minor
+     - The register holds until the next codeword's syndromes are loaded at
+       its offset 65, and the engines' span is given to 138 (two engines)
+       or 194 (one engine).
+     - sustained run at the minimum spacing of each setting

@@ -44,8 +44,8 @@ Each symbol arrives with an 8-bit hard decision r_p, a 4-bit reliability
 rel_p (0 is the least reliable) and the 3-bit index w_p of its weakest bit.
 The second-best decision of a symbol is the hard decision with bit w_p
 inverted, so its flip pattern is e_p = 2^w_p. Because alpha = 0x02, the flip
-pattern is also alpha^w_p, which the tracker uses to build its syndrome deltas
-without a multiplier.
+pattern is also alpha^w_p, which the updater uses to form its syndrome deltas
+from exponents alone.
 
 Syndromes
 ~~~~~~~~~
@@ -68,12 +68,11 @@ orders positions by reliability and, where reliabilities are equal, by
 position, the lower position first. Entry 0 is the least reliable, entry 1 the
 next and entry 2 the third. The padding lane of the last beat takes no part.
 
-For each entry k with position q_k and pattern e_k, the tracker also forms
-the syndrome delta D_k,j = e_k * alpha^(j(254-q_k)) for j = 0 to 15. It
-builds the deltas alongside the syndromes: a symbol that enters the list starts
-its delta row as alpha^(w + j(3-l)) for lane l (alpha^(w + j(2-l)) on the last
-beat), and every later beat multiplies the row by the same constants as the
-syndrome accumulators.
+Beat 63 reaches the tracker in cycle 64, and the entries are taken at the
+edge that ends cycle 65, which merges that beat into the list. They are valid
+from cycle 66 until the next codeword's last beat is merged.
+The tracker keeps no syndrome terms. It carries the positions and patterns
+only, to the updater and to the four-codeword queue.
 
 Test vectors
 ~~~~~~~~~~~~
@@ -83,10 +82,35 @@ flipped positions is F_v, and its syndromes are
 
    S^v_j = S_j + sum over set bits k of v of D_k,j.
 
+Entry k with position q_k and pattern e_k changes the syndromes by the delta
+
+   D_k,j = e_k * alpha^(j(254-q_k)) = alpha^(w_k + j(254-q_k)),   j = 0 .. 15.
+
 The syndrome updater visits the vectors in the Gray order 0, 1, 3, 2, 6, 7,
 5, 4, so that each step adds exactly one delta. With two engines, step s of
 that order goes to engine s mod 2. With one engine, every step goes to that
 engine, one step every 16 cycles.
+
+The updater forms each delta term by term while the engine works on the
+previous step, and adds the terms into the syndrome register that the
+engines load from. Step s is loaded in cycle L_s = 66 + N s, where N is the
+step length (8 cycles with two engines, 16 with one). In each of the N
+cycles L_s to L_s + N - 1 the updater forms 16 / N terms of the delta that
+step s + 1 needs (two with two engines, one with one), adds them to the
+lowest syndromes of the register and turns the register by as many
+syndromes. After N cycles the register has turned once and holds the
+syndromes of step s + 1 in order, at the edge that raises the load of step
+s + 1. The register is taken by the engine at the end of cycle L_s, so it
+may change from that edge on.
+
+A term's exponent is w_k + j(254 - q_k), taken modulo 255 by an 8-bit
+addition with an end-around carry, in which 255 stands for 0. The updater
+keeps the offset j(254 - q_k) of the cycle's first term in an 8-bit register
+that starts at 0 in cycle L_s and adds 16 / N times 254 - q_k each cycle
+(254 - q_k is the position's complement less one, and twice it modulo 255 is
+that value rotated left by one bit). A table of alpha^e for e = 0 to 255
+turns each exponent into the term. The entry is chosen by the step: entry 0
+for steps 1, 3, 5 and 7, entry 1 for steps 2 and 6, and entry 2 for step 4.
 
 Key equation (RiBM)
 ~~~~~~~~~~~~~~~~~~~
@@ -263,9 +287,10 @@ Units and pipeline
 
 Every unit runs at fixed offsets from its codeword's start and handles one
 codeword at a time. Most units hold a codeword for at most 64 cycles. The
-updater and the tracker's delta registers hold it from offset 65 (67 for the
-deltas) to the last engine load, at 122 with two engines and 178 with one,
-and the engines work on it from 66 to that load. Starts are at least the
+updater and the tracker's entry registers hold it from offset 65 (66 for the
+entries) to the last engine load, at 122 with two engines and 178 with one,
+and the engines work on it from 66 to the edge that ends cycle 138 (two
+engines) or 194 (one engine). Starts are at least the
 minimum spacing apart, so no unit is ever asked to take two codewords at
 once, and the latency can't depend on the data.
 
@@ -283,13 +308,14 @@ once, and the latency can't depend on the data.
      - S_0 to S_15, four symbols a cycle
    * - weak-symbol tracker
      - ``u_tracker``
-     - three least reliable positions, their patterns, reliabilities and
-       deltas; a four-codeword queue carries the positions, the patterns and
+     - three least reliable positions and their patterns; a four-codeword
+       queue carries the positions, the patterns and
        the codeword's flags to the Chien counters, the winner select, Forney
        and the output stage
    * - syndrome updater
      - ``u_updater``
-     - Gray-order steps, one delta addition each
+     - Gray-order steps, each delta formed and added term by term during
+       the previous step
    * - key-equation engines
      - ``u_engine0``, and ``u_engine1`` with two engines
      - RiBM, 25 elements; with two engines, engine 0 takes steps 0, 2, 4, 6
@@ -358,9 +384,16 @@ engine.
        64 beats) written to the tracker queue
      - 64
      - 64
-   * - tracker entries and deltas registered, entries written to the queue
+   * - tracker entries valid (taken at the edge that ends cycle 65)
+     - 66
+     - 66
+   * - entries written to the queue
      - 67
      - 67
+   * - updater adds the delta of step s + 1, one cycle a term pair
+       (two engines) or a term (one engine)
+     - 66 + 8s to 73 + 8s
+     - 66 + 16s to 81 + 16s
    * - engine loads for steps 1 to 7
      - 66 + 8s (engine s mod 2)
      - 66 + 16s
@@ -410,6 +443,18 @@ the elements' inputs, and at the same edge the elements take the next load.
 The result register is separate from the elements, so it is valid from
 cycle 83 + 16s (one engine) and holds until the engine's next result,
 16 cycles later.
+
+The first delta has the tightest deadline. The tracker's entries are valid
+from cycle 66, the cycle of the first engine load, and the updater adds
+entry 0's terms at the edges that end cycles 66 to 73 (two engines) or 66 to
+81 (one engine). The load of step 1 is in cycle 74 or 82, so the register
+holds the syndromes of test vector 1 by then. Every later delta has the same
+N cycles and entries that are already registered. The next codeword's
+entries are taken at the earliest at the edge that ends cycle 65 + 64 = 129
+(two engines) or 65 + 128 = 193 (one engine), after the last load at 122 or
+178, so the entries never change while a delta of their codeword is formed. After the
+load of step 7 the register holds still until the next codeword's syndromes
+are loaded at that codeword's offset 65.
 
 The winner is decided seven cycles before the store read. These cycles are
 padding that holds the latency constant, and they are the margin for
@@ -597,6 +642,16 @@ stream, 890 ps each way on the AXI pins against ``axi_clk``, and 445 ps on the
 north pins. Every output comes straight from a register, and no input reaches
 an output through logic alone. ``rst_n`` is the critical input, because the
 outputs must be low from the first edge that samples it low.
+
+Every ``in_*`` pin ends in the input stage's port registers, so the west
+budget is spent next to the pins. A stray beat is therefore flagged from
+those registers, one cycle after the edge that sampled it, and DROPPED counts
+it at the next edge. The register block reads DROPPED as its count plus the
+beat still pending. A flag set at the edge of a clear of DROPPED masks, for
+one cycle, both the pending beat in the read and its count at the next edge,
+so the clear also drops the beat sampled at its own edge. The flag is reset
+with the core. Reads and clears therefore see each stray beat at the edge
+that sampled it, as :doc:`interface` states.
 
 RTL freeze
 ----------
