@@ -40,7 +40,7 @@ module barcoo_input
   output logic [31:0] pack_rel,
 
   // Stray beat
-  output logic        event_dropped
+  output logic        stray_beat
 );
 
   logic        port_valid;
@@ -62,7 +62,6 @@ module barcoo_input
   logic        accept;
   logic        slot_next;
   logic        guard_active;
-  logic        guard_next;
   logic        beat_error;
   logic        padding;
 
@@ -101,11 +100,9 @@ module barcoo_input
   assign beat_error = slot_active && (!port_valid || port_start);
   assign slot_next = beat_valid && !beat_last;
 
-  // Flag a stray beat at the edge that samples it
-  // The register block counts at that same edge, so the port goes through
-  // logic here instead of waiting for its register. A start in the guard
-  // after a slot is a stray beat too.
-  assign event_dropped = in_valid && !slot_next && !(in_start && !guard_next);
+  // Flag a stray beat held in the port registers
+  // A start in the guard after a slot is a stray beat too.
+  assign stray_beat = port_valid && !slot_active && !(port_start && !guard_active);
 
   // Zero the beats of a gap and the padding lane
   assign padding = slot_count == 6'd63;
@@ -161,12 +158,9 @@ module barcoo_input
           guard_active <= 1'b0;
       end
     end
-
-    assign guard_next = beat_last || (guard_active && (guard_count != 6'(GUARD_CYCLES - 1)));
   end
   else begin : g_no_guard
     assign guard_active = 1'b0;
-    assign guard_next = 1'b0;
   end
 
   // Collect the codeword flags

@@ -38,7 +38,9 @@ module barcoo_regs
   input  logic        event_corrected,
   input  logic        event_failed,
   input  logic        event_protocol,
-  input  logic        event_dropped
+
+  // Stray beat in the input stage's port registers
+  input  logic        stray_beat
 );
 
   localparam logic [31:0] ID_VALUE = 32'h5253_4431;
@@ -188,12 +190,30 @@ module barcoo_regs
 
   assign clear_now = clear_request && !clear_seen;
 
+  // Count stray beats one edge late
+  // The input stage flags a stray beat from its port registers, a cycle
+  // after the edge that sampled it, so that no port reaches the counter
+  // through logic. DROPPED reads as its count plus the pending beat, and a
+  // clear also drops the beat sampled at its own edge, so reads and clears
+  // see every beat at its sampling edge.
+  logic dropped_cleared;
+  logic dropped_pending;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      dropped_cleared <= 1'b0;
+    else
+      dropped_cleared <= clear_now && clear_mask[NUM_COUNTERS-1];
+  end
+
+  assign dropped_pending = stray_beat && !dropped_cleared;
+
   // Count events
   // A clear wins over an event at the same edge.
   logic [NUM_COUNTERS-1:0]       events;
   logic [NUM_COUNTERS-1:0][31:0] counter;
 
-  assign events = {event_dropped, event_protocol, event_failed, event_corrected, event_codeword};
+  assign events = {dropped_pending, event_protocol, event_failed, event_corrected, event_codeword};
 
   for (genvar n = 0; n < NUM_COUNTERS; n++) begin : g_counter
     logic [31:0] count;
@@ -231,8 +251,10 @@ module barcoo_regs
         read_value = {30'd0, control};
       ADDR_STATUS:
         read_value = {22'd0, 2'(NUM_ENGINES), 7'd0, core_in_reset};
+      ADDR_DROPPED:
+        read_value = counter[NUM_COUNTERS-1] + 32'(dropped_pending);
       default: begin
-        if (read_word >= ADDR_CODEWORDS && read_word <= ADDR_DROPPED)
+        if (read_word >= ADDR_CODEWORDS && read_word < ADDR_DROPPED)
           read_value = counter[read_word - ADDR_CODEWORDS];
       end
     endcase

@@ -116,8 +116,6 @@ module barcoo_rsd
   logic         tracker_done;
   logic [23:0]  entry_position;
   logic [8:0]   entry_weak;
-  logic [11:0]  entry_rel;
-  logic [383:0] entry_delta;
 
   // Updater and engines
   logic [NUM_ENGINES-1:0] engine_load;
@@ -168,7 +166,7 @@ module barcoo_rsd
   logic         event_corrected;
   logic         event_failed;
   logic         event_protocol;
-  logic         event_dropped;
+  logic         stray_beat;
 
   // Input stage
   barcoo_input u_input (
@@ -197,7 +195,7 @@ module barcoo_rsd
     .pack_word          (pack_word),
     .pack_hard          (pack_hard),
     .pack_rel           (pack_rel),
-    .event_dropped      (event_dropped)
+    .stray_beat         (stray_beat)
   );
 
   // Sequencer
@@ -250,9 +248,7 @@ module barcoo_rsd
     .beat_weak      (beat_weak),
     .done           (tracker_done),
     .entry_position (entry_position),
-    .entry_weak     (entry_weak),
-    .entry_rel      (entry_rel),
-    .entry_delta    (entry_delta)
+    .entry_weak     (entry_weak)
   );
 
   // Tracker results and codeword flags by tag
@@ -289,7 +285,8 @@ module barcoo_rsd
     .rst_n          (rst_n),
     .start          (updater_start),
     .syndromes      (syndromes),
-    .entry_delta    (entry_delta),
+    .entry_position (entry_position),
+    .entry_weak     (entry_weak),
     .load           (engine_load),
     .load_syndromes (load_syndromes),
     .load_vector    (load_vector)
@@ -621,7 +618,7 @@ module barcoo_rsd
     .event_corrected   (event_corrected),
     .event_failed      (event_failed),
     .event_protocol    (event_protocol),
-    .event_dropped     (event_dropped)
+    .stray_beat        (stray_beat)
   );
 
 endmodule

@@ -13,14 +13,10 @@ module barcoo_tracker
   input  logic [11:0]  beat_weak,
   output logic         done,
   output logic [23:0]  entry_position,
-  output logic [8:0]   entry_weak,
-  output logic [11:0]  entry_rel,
-  output logic [383:0] entry_delta
+  output logic [8:0]   entry_weak
 );
 
   localparam int TRACKER_LATENCY = 3;
-
-  localparam int ROW_BITS = 8 * NUM_SYNDROMES;
 
   // Stage 1: order the lanes of a beat
 
@@ -111,47 +107,10 @@ module barcoo_tracker
   logic [NUM_TRACKED-1:0][3:0]          list_rel;
   logic [NUM_TRACKED-1:0][7:0]          list_position;
   logic [NUM_TRACKED-1:0][2:0]          list_weak;
-  logic [NUM_TRACKED-1:0][ROW_BITS-1:0] list_row;
-  logic [NUM_TRACKED-1:0][ROW_BITS-1:0] stepped_row;
-  logic [NUM_TRACKED-1:0][ROW_BITS-1:0] fresh_row;
   logic [NUM_TRACKED-1:0][7:0]          fresh_position;
 
-  // Advance the held rows by one beat
-  for (genvar i = 0; i < NUM_TRACKED; i++) begin : g_held
-    for (genvar j = 0; j < NUM_SYNDROMES; j++) begin : g_term
-      localparam symbol_t ALPHA_3J = gf_alpha_pow(3 * j);
-      localparam symbol_t ALPHA_4J = gf_alpha_pow(4 * j);
-
-      symbol_t term;
-
-      assign term = list_row[i][8*j +: 8];
-      assign stepped_row[i][8*j +: 8] = sorted_last ? gf_mul(term, ALPHA_3J) : gf_mul(term, ALPHA_4J);
-    end
-  end
-
-  // Start rows for the new symbols
   for (genvar m = 0; m < NUM_TRACKED; m++) begin : g_fresh
-    logic [1:0] steps;
-    symbol_t    pattern;
-
-    assign steps = sorted_last ? 2'd2 - sorted_lane[m] : 2'd3 - sorted_lane[m];
-    assign pattern = 8'h01 << sorted_weak[m];
     assign fresh_position[m] = {sorted_index, sorted_lane[m]};
-
-    for (genvar j = 0; j < NUM_SYNDROMES; j++) begin : g_term
-      localparam symbol_t ALPHA_1J = gf_alpha_pow(j);
-      localparam symbol_t ALPHA_2J = gf_alpha_pow(2 * j);
-      localparam symbol_t ALPHA_3J = gf_alpha_pow(3 * j);
-
-      always_comb begin
-        case (steps)
-          2'd0: fresh_row[m][8*j +: 8] = pattern;
-          2'd1: fresh_row[m][8*j +: 8] = gf_mul(pattern, ALPHA_1J);
-          2'd2: fresh_row[m][8*j +: 8] = gf_mul(pattern, ALPHA_2J);
-          default: fresh_row[m][8*j +: 8] = gf_mul(pattern, ALPHA_3J);
-        endcase
-      end
-    end
   end
 
   // Compare held and new entries, held ones winning ties by position
@@ -191,26 +150,22 @@ module barcoo_tracker
   logic [NUM_TRACKED-1:0][3:0]          merged_rel;
   logic [NUM_TRACKED-1:0][7:0]          merged_position;
   logic [NUM_TRACKED-1:0][2:0]          merged_weak;
-  logic [NUM_TRACKED-1:0][ROW_BITS-1:0] merged_row;
 
   always_comb begin
     for (int n = 0; n < NUM_TRACKED; n++) begin
       merged_rel[n] = '0;
       merged_position[n] = '0;
       merged_weak[n] = '0;
-      merged_row[n] = '0;
       for (int i = 0; i < NUM_TRACKED; i++) begin
         if (take_held[n][i]) begin
           merged_rel[n] = merged_rel[n] | list_rel[i];
           merged_position[n] = merged_position[n] | list_position[i];
           merged_weak[n] = merged_weak[n] | list_weak[i];
-          merged_row[n] = merged_row[n] | stepped_row[i];
         end
         if (take_fresh[n][i]) begin
           merged_rel[n] = merged_rel[n] | sorted_rel[i];
           merged_position[n] = merged_position[n] | fresh_position[i];
           merged_weak[n] = merged_weak[n] | sorted_weak[i];
-          merged_row[n] = merged_row[n] | fresh_row[i];
         end
       end
     end
@@ -221,10 +176,10 @@ module barcoo_tracker
       list_rel <= merged_rel;
       list_position <= merged_position;
       list_weak <= merged_weak;
-      list_row <= merged_row;
     end
   end
 
+  // Stage 3: hold the result for the next units
   logic list_complete;
 
   always_ff @(posedge clk) begin
@@ -235,14 +190,12 @@ module barcoo_tracker
     end
   end
 
-  // Stage 3: hold the result for the next units
-
+  // Take the entries from the merge of the last beat, not from the list, so
+  // that the updater has them in the cycle of the first engine load.
   always_ff @(posedge clk) begin
-    if (list_complete) begin
-      entry_position <= list_position;
-      entry_weak <= list_weak;
-      entry_rel <= list_rel;
-      entry_delta <= list_row;
+    if (sorted_valid && sorted_last) begin
+      entry_position <= merged_position;
+      entry_weak <= merged_weak;
     end
   end
 
