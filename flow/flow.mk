@@ -140,6 +140,11 @@ $(B)/6_final.gds $(B)/6_final.v $(B)/6_final.def: $(B)/6_final.odb
 check_floorplan: $(B)/4_place.odb
 	$(OPENROAD) -no_splash -no_init -exit scripts/check_floorplan.tcl 2>&1 | tee $(B)/logs/check_floorplan.log
 
+# First and last registers of every port, on the final layout
+.PHONY: check_port_registers
+check_port_registers: $(B)/6_final.odb
+	CHECK_DB=$(B)/6_final.odb $(OPENROAD) -no_splash -no_init -exit scripts/check_port_registers.tcl 2>&1 | tee $(B)/logs/check_port_registers.log
+
 image: doc/images/barcoo_rsd_units.png doc/images/barcoo_rsd_placed.png doc/images/barcoo_rsd_routed.png
 doc/images/barcoo_rsd_units.png: $(B)/4_place.odb flow/unit_image.tcl
 	@mkdir -p doc/images

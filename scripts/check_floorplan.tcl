@@ -40,8 +40,14 @@ proc is_tap {inst} {
   expr {[[$inst getMaster] getType] eq "CORE_WELLTAP"}
 }
 
+# Take a cell's unit from the first hierarchy level of its name. A slash
+# escaped with a backslash is part of a flat name (the clock tree's
+# clkbuf_0_u_engine0\/result_clk), so such a cell belongs to the top level.
 proc unit_of {name} {
-  expr {[string first / $name] > 0 ? [lindex [split $name /] 0] : "top"}
+  if {[regexp {^((?:[^/\\]|\\.)+)/} $name -> unit]} {
+    return $unit
+  }
+  return top
 }
 
 # Check utilization at the floorplan, standard cells and macros against the core

@@ -39,6 +39,7 @@ early_lane() {
 
 placed_checks_lane() {
   step floorplan env CHECK_DB=$B/4_place.odb openroad -no_splash -no_init -exit scripts/check_floorplan.tcl
+  step ports env CHECK_DB=$B/4_place.odb openroad -no_splash -no_init -exit scripts/check_port_registers.tcl
   step slvt scripts/check_slvt.tcl $B/4_place.odb
   step cells scripts/check_cells.tcl $B/4_place.odb
 }

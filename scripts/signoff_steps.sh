@@ -31,6 +31,7 @@ step fourstate_final scripts/fourstate/fourstate.sh $B/6_final.v
 step slvt scripts/check_slvt.tcl $B/6_final.odb
 step cells scripts/check_cells.tcl $B/6_final.odb
 step floorplan env CHECK_DB=$B/6_final.odb openroad -no_splash -no_init -exit scripts/check_floorplan.tcl
+step ports env CHECK_DB=$B/6_final.odb openroad -no_splash -no_init -exit scripts/check_port_registers.tcl
 step clock_report env CLOCK_DB=$B/6_final.odb openroad -no_splash -no_init -exit scripts/clock_report.tcl
 
 summary
