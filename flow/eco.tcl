@@ -36,7 +36,7 @@ set slew_violations [sta::max_slew_violation_count]
 set cap_violations [sta::max_capacitance_violation_count]
 puts [format "Extracted: setup %.1f ps, hold %.1f ps, %d slew and %d capacitance violations" \
   $setup_wns $hold_wns $slew_violations $cap_violations]
-if {$setup_wns >= 0 && $hold_wns >= 0 && $slew_violations == 0 && $cap_violations == 0
+if {$setup_wns >= 0 && $hold_wns >= $eco_hold_floor && $slew_violations == 0 && $cap_violations == 0
     && [llength [bare_inputs]] == 0} {
   puts "No ECO needed"
   file copy -force $build_dir/6_2_route.odb $build_dir/6_3_eco.odb

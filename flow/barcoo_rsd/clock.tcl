@@ -35,9 +35,11 @@ set balance_limit 16
 
 # Repair after the tree. The setup margin covers the change from estimated
 # to extracted wires, which took up to 2.4 ps from the reset path into the
-# output stage in the first layouts.
+# output stage in the first layouts. The block is handed off with at least
+# 6 ps of hold at FF, and release 1.0 lost 5.7 ps of a 10 ps margin from the
+# global-route estimate to the extracted wires, so hold is repaired to 15 ps.
 set cts_setup_margin 10
-set cts_hold_margin 10
+set cts_hold_margin 15
 
 # Clock pins of the registers of a clock, SRAMs left out
 proc clock_sinks {clock} {
