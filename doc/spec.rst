@@ -656,12 +656,25 @@ that sampled it, as :doc:`interface` states.
 RTL freeze
 ----------
 
-The RTL is frozen at commit fe0c665, which builds the block with one engine.
-It was first frozen at 7794f23 with two engines. The change between the two
-has its reason in the cell counts: the first synthesis counted 57,076 cells
-and the signed-off layout of run 020 placed 59,768, 27% above the
-requirements' estimate of about 47,000, and with the same flow one engine
-placed 51,097 cells against 59,814 for two (run 021). The requirements accept
-one or two engines and ask for the count that comes nearest the estimate.
-From the freeze on, an RTL change needs a reason from a sign-off report, a
+The RTL is frozen at commit d2df0e3 for release 1.1. It was first frozen at
+7794f23 with two engines, and then at fe0c665 with one engine for release
+1.0. From a freeze on, an RTL change needs a reason from a sign-off report, a
 review finding or a failing test, and its run record gives that reason.
+
+The change to fe0c665 has its reason in the cell counts: the first synthesis
+counted 57,076 cells and the signed-off layout of run 020 placed 59,768, 27%
+above the requirements' estimate of about 47,000, and with the same flow one
+engine placed 51,097 cells against 59,814 for two (run 021). The
+requirements accept one or two engines and ask for the count that comes
+nearest the estimate.
+
+The change to d2df0e3 has its reason in the same counts. Release 1.0 placed
+51,304 standard cells with taps apart (run 027), 9% above the estimate with
+the engine count already at its lower bound, and run 021's unit counts put
+the excess in the tracker, which synthesized to 8,898 cells against about
+3,200 planned. Run 029 traced it to the tracker's per-beat syndrome deltas.
+The deltas are now formed in the updater from the three final entries, on
+the same schedule, and the tracker synthesizes to 939 cells. The same change
+counts stray beats from the input stage's port registers, because the worst
+setup path of run 027 ran from ``in_valid`` straight into the DROPPED
+counter across the engine band (run 030).
