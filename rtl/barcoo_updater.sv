@@ -97,13 +97,19 @@ module barcoo_updater
       offset <= add_exponent(offset, cycle_step);
   end
 
-  // Form the cycle's delta terms
-  function automatic logic [255:0][7:0] antilog_table();
-    for (int e = 0; e < 256; e++)
-      antilog_table[e] = gf_alpha_pow(e);
+  // Tabulate alpha^e for e = 0 to 255, with 255 giving alpha^0
+  function automatic logic [2047:0] antilog_table();
+    symbol_t power;
+    power = 8'h01;
+    for (int e = 0; e < 256; e++) begin
+      antilog_table[8*e +: 8] = power;
+      power = gf_xtime(power);
+    end
   endfunction
 
-  localparam logic [255:0][7:0] ANTILOG = antilog_table();
+  localparam logic [2047:0] ANTILOG = antilog_table();
+
+  // Form the cycle's delta terms
 
   logic [STEP_TERMS-1:0][7:0] exponent;
   logic [STEP_TERMS-1:0][7:0] term;
@@ -115,7 +121,7 @@ module barcoo_updater
       assign exponent[t] = add_exponent(exponent[t-1], term_step);
     end
 
-    assign term[t] = ANTILOG[exponent[t]];
+    assign term[t] = ANTILOG[8*exponent[t] +: 8];
   end
 
   // Load the base syndromes, then add the next delta while rotating
