@@ -274,6 +274,8 @@ def main():
     parser.add_argument("folder")
     parser.add_argument("--count", type=int, default=200)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--corrupt", action="store_true",
+                        help="flip one bit of one expected value")
     args = parser.parse_args()
 
     os.makedirs(args.folder, exist_ok=True)
@@ -287,6 +289,17 @@ def main():
     else:
         written, decoded = write_forney(rng, args.folder, args.count)
         print("wrote {} Forney cases, {} decode to the sent codeword".format(written, decoded))
+
+    # Flip the lowest bit of one expected word, which every bench compares
+    if args.corrupt:
+        path = os.path.join(args.folder, args.unit + "_expect.hex")
+        with open(path) as handle:
+            lines = handle.read().split()
+        number = rng.randrange(len(lines))
+        lines[number] = format(int(lines[number], 16) ^ 1, "0{}x".format(len(lines[number])))
+        with open(path, "w") as handle:
+            handle.write("\n".join(lines) + "\n")
+        print("corrupted expected line {}".format(number))
     return 0
 
 

@@ -14,17 +14,25 @@ if [ "$engines" != 1 ] && [ "$engines" != 2 ]; then
 fi
 build=build/unit_back_e$engines
 echo "back: $engines engine(s), building in $build"
+
+# With --corrupt, every bench is given one wrong expected value and must fail
+mode=normal
+if [ "${1:-}" = --corrupt ]; then
+  mode=corrupt
+  shift
+fi
 units=("$@")
 if [ ${#units[@]} -eq 0 ]; then
-  units=(chien winner forney regs)
+  units=(chien winner forney regs sequencer)
 fi
 
-declare -A count=([chien]=400 [winner]=600 [forney]=120 [regs]=0)
+declare -A count=([chien]=400 [winner]=600 [forney]=120 [regs]=0 [sequencer]=0)
 declare -A sources=(
   [chien]="rtl/barcoo_chien.sv"
   [winner]="rtl/barcoo_winner.sv"
   [forney]="rtl/barcoo_forney.sv rtl/barcoo_gf_inverse.sv"
   [regs]="rtl/barcoo_regs.sv"
+  [sequencer]="rtl/barcoo_sequencer.sv"
 )
 
 status=0
@@ -34,8 +42,14 @@ for unit in "${units[@]}"; do
   echo "== $unit"
 
   # Write the vectors
+  corrupt_option=
+  plusargs=
+  if [ "$mode" = corrupt ]; then
+    corrupt_option=--corrupt
+    plusargs=+corrupt
+  fi
   if [ "${count[$unit]}" -gt 0 ]; then
-    PYTHONDONTWRITEBYTECODE=1 python3 $here/gen_cases.py "$unit" "$folder" --count "${count[$unit]}"
+    PYTHONDONTWRITEBYTECODE=1 python3 $here/gen_cases.py "$unit" "$folder" --count "${count[$unit]}" $corrupt_option
   fi
 
   # Build and run, with Verilator unless SIMULATOR=icarus
@@ -53,10 +67,20 @@ for unit in "${units[@]}"; do
     status=1
     continue
   fi
-  $run_command +folder="$folder" +cases="${count[$unit]}" | tee "$folder/run.log"
+  $run_command +folder="$folder" +cases="${count[$unit]}" $plusargs | tee "$folder/run.$mode.log"
 
-  # Require a clean summary line
-  if ! grep -qE '^[0-9]+ passed, 0 failed$' "$folder/run.log"; then
+  # Require a clean summary line, or its absence with a wrong value
+  if grep -qE '^[0-9]+ passed, 0 failed$' "$folder/run.$mode.log"; then
+    clean=1
+  else
+    clean=0
+  fi
+  if [ "$mode" = corrupt ] && [ $clean -eq 0 ]; then
+    echo "$unit caught the corrupted value"
+  elif [ "$mode" = corrupt ]; then
+    echo "$unit FAILED to catch the corrupted value"
+    status=1
+  elif [ $clean -eq 0 ]; then
     echo "$unit FAILED"
     status=1
   fi

@@ -30,7 +30,8 @@ module tb_regs;
   logic        axi_rready;
   logic        control_bypass;
   logic        control_hard_only;
-  logic [4:0]  events;
+  logic [3:0]  events;
+  logic        stray_beat;
 
   barcoo_regs dut (
     .axi_aclk          (axi_aclk),
@@ -61,7 +62,7 @@ module tb_regs;
     .event_corrected   (events[1]),
     .event_failed      (events[2]),
     .event_protocol    (events[3]),
-    .event_dropped     (events[4])
+    .stray_beat        (stray_beat)
   );
 
   int passed;
@@ -102,31 +103,48 @@ module tb_regs;
   logic [1:0]  control_written [MAX_EDGES];
   bit          control_write_at [MAX_EDGES];
   bit          random_events;
+  bit          stray_at [MAX_EDGES];
+  bit          corrupt;
 
   initial begin
     core_edge = 0;
     control_model = '0;
     random_events = 1'b0;
+    corrupt = $test$plusargs("corrupt");
     for (int n = 0; n < 5; n++)
       count_model[n] = 0;
   end
 
+  // The output counters count the event of this edge. DROPPED counts a
+  // stray beat at the edge that sampled it at the ports, which shows as
+  // stray_beat in the cycle after it, so its count for the previous edge is
+  // settled here.
   always @(posedge clk) begin
+    int beat_edge;
     core_edge = core_edge + 1;
     core_reset_at[core_edge] = !rst_n;
     if (!rst_n) begin
-      for (int n = 0; n < 5; n++)
+      for (int n = 0; n < 4; n++)
         count_model[n] = 0;
     end else begin
-      for (int n = 0; n < 5; n++) begin
+      for (int n = 0; n < 4; n++) begin
         if (clear_at[core_edge][n])
           count_model[n] = 0;
         else if (events[n])
           count_model[n] = count_model[n] + 1;
       end
     end
-    for (int n = 0; n < 5; n++)
+    for (int n = 0; n < 4; n++)
       count_history[core_edge][n] = count_model[n];
+
+    beat_edge = core_edge - 1;
+    if (core_reset_at[beat_edge])
+      count_model[4] = 0;
+    else if (clear_at[beat_edge][4])
+      count_model[4] = 0;
+    else if (corrupt ? beat_edge > 0 && stray_at[beat_edge - 1] : stray_at[beat_edge])
+      count_model[4] = count_model[4] + 1;
+    count_history[beat_edge][4] = count_model[4];
     if (axi_aclk) begin
       axi_reset_at[core_edge] = !axi_aresetn;
       if (!axi_aresetn)
@@ -142,11 +160,16 @@ module tb_regs;
       control_history[e] = value;
   endtask
 
-  // Drive the events planned for the next edge, or random ones
+  // Drive the events planned for the next edge, or random ones, and flag
+  // a stray beat sampled at the last edge unless the core was in reset
   always @(negedge clk) begin
-    events = event_plan[core_edge + 1];
+    events = event_plan[core_edge + 1][3:0];
     if (random_events)
-      events = events | 5'($urandom) & 5'($urandom);
+      events = events | 4'($urandom) & 4'($urandom);
+    stray_at[core_edge] = event_plan[core_edge][4] || random_events && $urandom_range(0, 3) == 0;
+    if (core_reset_at[core_edge])
+      stray_at[core_edge] = 1'b0;
+    stray_beat = stray_at[core_edge];
   end
 
   // Handshake rules, checked in every cycle
@@ -342,30 +365,33 @@ module tb_regs;
     @(negedge clk);
   endtask
 
-  // Sweep an event across a CLEAR of CODEWORDS; offset is the core edge of
-  // the event relative to the edge at which the write takes effect
-  task automatic clear_sweep(input int offset, input int want);
+  // Sweep an event across a CLEAR of one counter. The offset counts core
+  // edges from the edge at which the write takes effect to the event, and
+  // the event of a stray beat is the edge that sampled it at the ports.
+  task automatic clear_sweep(input int counter, input int offset, input int want);
     logic [1:0]  response;
     logic [31:0] data;
     int          effect_edge;
     int          take_edge;
 
-    // Count a few codewords first
+    // Count a few events first
     axi_align();
     for (int e = core_edge + 2; e < core_edge + 8; e++)
-      event_plan[e][0] = 1'b1;
+      event_plan[e][counter] = 1'b1;
     core_cycles(12);
 
     // Plan the event two AXI cycles ahead, then send data and address
     // together, so that the write takes effect at that edge
     axi_align();
-    event_plan[core_edge + 4 + offset][0] = 1'b1;
+    event_plan[core_edge + 4 + offset][counter] = 1'b1;
     axi_align();
-    axi_write(8'h24, 32'h1, 4'h1, 0, 0, 0, response, effect_edge);
+    axi_write(8'h24, 32'(1 << counter), 4'h1, 0, 0, 0, response, effect_edge);
     expect_equal("clear sweep timing", 32'(effect_edge), 32'(core_edge - 2));
     core_cycles(6);
-    axi_read(8'h10, 0, 0, data, response, take_edge);
-    expect_equal($sformatf("clear with an event at offset %0d", offset), data, 32'(want));
+    axi_read(8'(8'h10 + 4 * counter), 0, 0, data, response, take_edge);
+    expect_equal($sformatf("clear of counter %0d with an event at offset %0d", counter, offset), data,
+                 32'(want));
+    read_check(8'(8'h10 + 4 * counter));
   endtask
 
   initial begin
@@ -377,6 +403,10 @@ module tb_regs;
     passed = 0;
     failed = 0;
     rule_errors = 0;
+    events = '0;
+    stray_beat = 1'b0;
+    if (corrupt)
+      $display("regs: reference counts each stray beat one edge late");
     rst_n = 1'b0;
     axi_aresetn = 1'b0;
     axi_awvalid = 1'b0;
@@ -456,13 +486,65 @@ module tb_regs;
     read_all();
 
     $display("regs: CLEAR against an event");
-    clear_sweep(-2, 0);
-    clear_sweep(-1, 0);
-    clear_sweep(0, 0);
-    clear_sweep(1, 0);
-    clear_sweep(2, 1);
-    clear_sweep(3, 1);
+    clear_sweep(0, -2, 0);
+    clear_sweep(0, -1, 0);
+    clear_sweep(0, 0, 0);
+    clear_sweep(0, 1, 0);
+    clear_sweep(0, 2, 1);
+    clear_sweep(0, 3, 1);
     read_all();
+
+    // The clear acts at the edge after the write's, so offset 1 is the
+    // clear's own edge
+    $display("regs: CLEAR of DROPPED against a stray beat");
+    clear_sweep(4, -1, 0);
+    clear_sweep(4, 0, 0);
+    clear_sweep(4, 1, 0);
+    clear_sweep(4, 2, 1);
+    clear_sweep(4, 3, 1);
+    read_all();
+
+    $display("regs: DROPPED read against a stray beat");
+    for (int offset = -3; offset <= 2; offset++) begin
+      logic [31:0] previous;
+      core_cycles(4);
+      axi_read(8'h20, 0, 0, previous, response, take_edge);
+      axi_align();
+      event_plan[core_edge + 4 + offset][4] = 1'b1;
+      axi_align();
+      axi_read(8'h20, 0, 0, data, response, take_edge);
+      expect_equal("DROPPED read timing", 32'(take_edge), 32'(core_edge - 2));
+      expect_equal($sformatf("DROPPED read with a stray beat at offset %0d", offset), data,
+                   offset < 0 ? previous + 1 : previous);
+      expect_equal("DROPPED read against the reference", data, count_history[take_edge - 1][4]);
+      core_cycles(4);
+      axi_read(8'h20, 0, 0, data, response, take_edge);
+      expect_equal($sformatf("DROPPED after a stray beat at offset %0d", offset), data, previous + 1);
+    end
+
+    // Read DROPPED one AXI cycle after a CLEAR of it, which is one core
+    // edge after the clear acts
+    $display("regs: DROPPED read right after its CLEAR");
+    for (int offset = -1; offset <= 3; offset++) begin
+      core_cycles(4);
+      axi_align();
+      event_plan[core_edge + 4 + offset][4] = 1'b1;
+      axi_align();
+      fork
+        write_check(8'h24, 32'h10, OKAY, 4'h1);
+        begin
+          axi_read(8'h20, 1, 0, data, response, take_edge);
+          expect_equal($sformatf("DROPPED read after CLEAR, stray beat at offset %0d", offset), data, 32'd0);
+          expect_equal("DROPPED read after CLEAR against the reference", data,
+                       count_history[take_edge - 1][4]);
+        end
+      join
+      core_cycles(4);
+      axi_read(8'h20, 0, 0, data, response, take_edge);
+      expect_equal($sformatf("DROPPED after CLEAR, stray beat at offset %0d", offset), data,
+                   offset >= 2 ? 32'd1 : 32'd0);
+      read_check(8'h20);
+    end
 
     $display("regs: counter read against an event");
     for (int offset = -2; offset <= 1; offset++) begin

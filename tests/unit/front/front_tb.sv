@@ -26,8 +26,6 @@ module front_tb;
   logic         tracker_done;
   logic [23:0]  entry_position;
   logic [8:0]   entry_weak;
-  logic [11:0]  entry_rel;
-  logic [383:0] entry_delta;
   logic [NUM_ENGINES-1:0] load;
   logic [127:0] load_syndromes;
   logic [2:0]   load_vector;
@@ -62,9 +60,7 @@ module front_tb;
     .beat_weak      (beat_weak),
     .done           (tracker_done),
     .entry_position (entry_position),
-    .entry_weak     (entry_weak),
-    .entry_rel      (entry_rel),
-    .entry_delta    (entry_delta)
+    .entry_weak     (entry_weak)
   );
 
   barcoo_updater u_updater (
@@ -72,7 +68,8 @@ module front_tb;
     .rst_n          (rst_n),
     .start          (syndromes_valid),
     .syndromes      (syndromes),
-    .entry_delta    (entry_delta),
+    .entry_position (entry_position),
+    .entry_weak     (entry_weak),
     .load           (load),
     .load_syndromes (load_syndromes),
     .load_vector    (load_vector)

@@ -79,19 +79,18 @@ def syndromes(symbols):
 def track(reliabilities, weak):
     """Three least reliable positions, ties to the lower position."""
     order = sorted(range(LENGTH), key=lambda p: (reliabilities[p], p))[:3]
-    entries = []
-    for position in order:
-        pattern = 1 << weak[position]
-        row = [mul(pattern, alpha(j * (254 - position))) for j in range(PARITY)]
-        entries.append((position, weak[position], reliabilities[position], row))
-    return entries
+    return [(position, weak[position]) for position in order]
+
+
+def delta_row(position, weak):
+    return [alpha(weak + j * (254 - position)) for j in range(PARITY)]
 
 
 def test_vector_syndromes(base, entries, vector):
     result = list(base)
     for k in range(3):
         if vector >> k & 1:
-            result = [a ^ b for a, b in zip(result, entries[k][3])]
+            result = [a ^ b for a, b in zip(result, delta_row(*entries[k]))]
     return result
 
 
@@ -197,6 +196,26 @@ def make_codeword(rng, kind):
             reliabilities[position] = 0
     elif kind == "descending":
         reliabilities = [max(0, 15 - p // 16) for p in range(LENGTH)]
+    elif kind == "ties_third":
+        reliabilities = [rng.randrange(3, 16) for _ in range(LENGTH)]
+        reliabilities[100] = 0
+        reliabilities[200] = 1
+        for position in (254, 50, 180):
+            reliabilities[position] = 2
+    elif kind == "ties_last":
+        reliabilities = [rng.randrange(3, 16) for _ in range(LENGTH)]
+        reliabilities[254] = 1
+        reliabilities[3] = 1
+        reliabilities[253] = 2
+    elif kind == "two_levels":
+        reliabilities = [9] * LENGTH
+        reliabilities[77] = 5
+        reliabilities[254] = 5
+    elif kind == "one_low":
+        reliabilities = [15] * LENGTH
+        reliabilities[128] = 0
+    elif kind == "last_only":
+        reliabilities[254] = 0
 
     if kind != "all_ff" and len(errors) <= 8:
         check_decoder(symbols, errors)
@@ -223,7 +242,8 @@ def main():
 
     kinds = ["zero", "all_ff", "error_first", "error_last", "error_ends",
              "eight", "nine", "ties_all", "ties_spread", "ties_lanes",
-             "tail", "tail_tie", "head", "descending"]
+             "tail", "tail_tie", "head", "descending", "ties_third", "ties_last",
+             "two_levels", "one_low", "last_only"]
     kinds += ["random"] * 10
     codewords = [make_codeword(rng, kind) for kind in kinds]
     print("golden: {} codewords".format(len(codewords)))
@@ -245,6 +265,8 @@ def main():
                     hard |= symbols[position] << (8 * lane)
                     rel |= reliabilities[position] << (4 * lane)
                     weak_bits |= weak[position] << (3 * lane)
+                else:
+                    weak_bits |= rng.randrange(8) << (3 * lane)
             word = (1 << 68) | (int(beat == 0) << 67) | (int(beat == BEATS - 1) << 66)
             word |= beat << 60 | hard << 28 | rel << 12 | weak_bits
             beat_lines.append(hex_line(word, 72))
@@ -253,7 +275,6 @@ def main():
     # Expected syndromes and tracker entries
     syndrome_lines = []
     meta_lines = []
-    delta_lines = []
     tracked = []
     for symbols, reliabilities, weak in codewords:
         base = syndromes(symbols)
@@ -262,24 +283,51 @@ def main():
         syndrome_lines.append(sum(s << (8 * j) for j, s in enumerate(base)))
         position_bits = sum(e[0] << (8 * k) for k, e in enumerate(entries))
         weak_bits = sum(e[1] << (3 * k) for k, e in enumerate(entries))
-        rel_bits = sum(e[2] << (4 * k) for k, e in enumerate(entries))
-        meta_lines.append(rel_bits | weak_bits << 12 | position_bits << 21)
-        delta_lines.append(sum(d << (128 * k + 8 * j)
-                               for k, e in enumerate(entries)
-                               for j, d in enumerate(e[3])))
+        meta_lines.append(position_bits << 9 | weak_bits)
 
-    # Updater runs, 64 cycles apart or a little more
+    # Updater runs: the tracked codewords, then edge positions and weak bits
+    runs = [(base, entries, None) for base, entries in tracked]
+    edge_entries = [
+        [(0, 0), (254, 7), (127, 3)],
+        [(254, 0), (253, 7), (252, 0)],
+        [(252, 7), (0, 7), (1, 0)],
+        [(253, 0), (254, 0), (0, 0)],
+        [(0, 7), (252, 7), (254, 7)],
+    ]
+    for entries in edge_entries:
+        runs.append(([rng.randrange(256) for _ in range(PARITY)], entries, None))
+    for _ in range(8):
+        positions = rng.sample(range(LENGTH), 3)
+        entries = [(p, rng.randrange(8)) for p in positions]
+        runs.append(([rng.randrange(256) for _ in range(PARITY)], entries, None))
+    runs.append(([0] * PARITY, [(254, 7), (0, 0), (253, 3)], None))
+
+    # Insert runs with a core reset during a step, given as the step and the
+    # cycle within it, which the testbench caps at the step length
+    for step, phase in ((3, 5), (0, 0), (6, 15)):
+        positions = rng.sample(range(LENGTH), 3)
+        entries = [(p, rng.randrange(8)) for p in positions]
+        runs.insert(rng.randrange(4, len(runs) - 2),
+                    ([rng.randrange(256) for _ in range(PARITY)], entries, (step, phase)))
+
     updater_stimulus = []
     updater_expect = []
-    for number, (base, entries) in enumerate(tracked):
-        gap = 0 if number % 4 else rng.randrange(1, 6)
-        deltas = sum(d << (128 * k + 8 * j)
-                     for k, e in enumerate(entries) for j, d in enumerate(e[3]))
+    after_reset = [0, 2, 5]
+    for number, (base, entries, reset) in enumerate(runs):
+        if number > 0 and runs[number - 1][2] is not None:
+            gap = after_reset.pop(0)
+        else:
+            gap = 0 if number % 4 else rng.randrange(1, 6)
+        reset_bits = 0 if reset is None else 0x80 | reset[0] << 4 | reset[1]
+        position_bits = sum(e[0] << (8 * k) for k, e in enumerate(entries))
+        weak_bits = sum(e[1] << (3 * k) for k, e in enumerate(entries))
         base_bits = sum(s << (8 * j) for j, s in enumerate(base))
-        updater_stimulus.append(gap << 512 | deltas << 128 | base_bits)
+        updater_stimulus.append(gap << 176 | reset_bits << 168 | weak_bits << 152
+                                | position_bits << 128 | base_bits)
         for vector in GRAY_ORDER:
             step = test_vector_syndromes(base, entries, vector)
             updater_expect.append(sum(s << (8 * j) for j, s in enumerate(step)))
+    print("golden: {} updater runs, 3 with a core reset".format(len(runs)))
 
     # Engine loads: every test vector of every codeword, then special cases
     engine_loads = []
@@ -313,7 +361,7 @@ def main():
 
     if arguments.corrupt:
         syndrome_lines[2] = corrupt(syndrome_lines[2], rng, 128)
-        delta_lines[5] = corrupt(delta_lines[5], rng, 384)
+        meta_lines[5] = corrupt(meta_lines[5], rng, 33)
         updater_expect[11] = corrupt(updater_expect[11], rng, 128)
         engine_expect[17] = corrupt(engine_expect[17], rng, 141)
         print("golden: one expected value per file corrupted")
@@ -321,13 +369,12 @@ def main():
     files = {
         "beats.hex": beat_lines,
         "syndrome_expect.hex": [hex_line(v, 128) for v in syndrome_lines],
-        "tracker_meta.hex": [hex_line(v, 48) for v in meta_lines],
-        "tracker_delta.hex": [hex_line(v, 384) for v in delta_lines],
-        "updater_stimulus.hex": [hex_line(v, 520) for v in updater_stimulus],
+        "tracker_meta.hex": [hex_line(v, 36) for v in meta_lines],
+        "updater_stimulus.hex": [hex_line(v, 184) for v in updater_stimulus],
         "updater_expect.hex": [hex_line(v, 128) for v in updater_expect],
         "engine_stimulus.hex": [hex_line(v, 144) for v in engine_stimulus],
         "engine_expect.hex": [hex_line(v, 148) for v in engine_expect],
-        "counts.hex": [hex_line(len(codewords), 32), hex_line(len(tracked), 32),
+        "counts.hex": [hex_line(len(codewords), 32), hex_line(len(runs), 32),
                        hex_line(len(engine_loads), 32), hex_line(len(beat_lines), 32)],
     }
     for name, lines in files.items():
