@@ -234,6 +234,22 @@ judged markers.
      - 0
      - 0
      - 8,551
+   * - :doc:`029_cell_breakdown`
+     - release 1.0's synthesized cells by unit and function
+     -
+     -
+     -
+     -
+     -
+     -
+   * - :doc:`030_review_checks`
+     - floorplan check units, port-register check (release 1.0 layout)
+     -
+     -
+     -
+     -
+     -
+     -
 
 Runs 003 to 008 timed a netlist in which ABC had lost inversions, as run 010
 found. Their figures describe that netlist, not the RTL, and run 011 repeats

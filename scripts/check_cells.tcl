@@ -3,7 +3,7 @@
 exec env CHECK_CELLS_ARGS="$*" openroad -no_splash -no_init -exit "$0"
 
 # Allow 10% either side of the planned count. A block built with the other
-# engine count (59,814 placed cells in run 021, 17% over) must fail.
+# engine count (52,964 placed cells in run 031, 16% over) must fail.
 set margin 10
 
 set arguments {}
@@ -42,6 +42,12 @@ if {![regexp {planned size of the block is [a-z ]*about ([0-9,]+) placed cells} 
 }
 set planned [string map {, ""} $planned]
 puts "check_cells: planned size $planned placed cells ($spec, section Engine count), margin $margin%"
+if {![regexp {requirements estimate about ([0-9,]+) placed cells} $section -> estimate]} {
+  puts "FAIL: section Engine count of $spec gives no estimate of the requirements"
+  exit 1
+}
+set estimate [string map {, ""} $estimate]
+puts "check_cells: the requirements' estimate is $estimate placed cells, taps apart"
 
 # Read the database
 if {![file exists $database]} {
@@ -63,6 +69,7 @@ set cells 0
 set taps 0
 set unplaced 0
 array set left_out {fill 0 decap 0 macro 0}
+array set unit_cells {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$master getName]
@@ -79,8 +86,16 @@ foreach inst [$block getInsts] {
     incr cells
     if {$type eq "CORE_WELLTAP" || [string match TAPCELL* $name]} {
       incr taps
+    } else {
+      # Take the unit from the first level of the hierarchical name
+      set unit top
+      regexp {^((?:[^/\\]|\\.)+)/} [$inst getName] -> unit
+      incr unit_cells($unit)
     }
   }
+}
+foreach unit [lsort [array names unit_cells]] {
+  puts [format "check_cells: unit %-20s %6d placed cells" $unit $unit_cells($unit)]
 }
 foreach kind {fill decap macro} {
   puts [format "check_cells: %-10s %8d left out" $kind $left_out($kind)]
@@ -96,11 +111,25 @@ if {$cells == 0} {
   exit 1
 }
 set difference [expr {100.0 * ($cells - $planned) / $planned}]
+set logic_cells [expr {$cells - $taps}]
 puts [format "check_cells: %d placed standard cells (%d of them taps), planned %d, difference %+.1f%%" \
   $cells $taps $planned $difference]
+puts [format "check_cells: %d placed standard cells without taps, estimate %d" $logic_cells $estimate]
+set misses 0
 if {abs($difference) > $margin} {
   puts [format "FAIL: %d placed cells differ from the planned %d by %+.1f%%, more than the %d%% allowed" \
     $cells $planned $difference $margin]
+  incr misses
+}
+
+# Hold the cells without taps to the requirements' estimate
+if {$logic_cells > $estimate} {
+  puts [format "FAIL: %d placed cells without taps exceed the estimate of %d by %d" \
+    $logic_cells $estimate [expr {$logic_cells - $estimate}]]
+  incr misses
+}
+if {$misses > 0} {
   exit 1
 }
-puts [format "PASS: %d placed cells, %+.1f%% against the planned %d, within %d%%" $cells $difference $planned $margin]
+puts [format "PASS: %d placed cells, %+.1f%% against the planned %d, within %d%%; %d without taps, at most %d" \
+  $cells $difference $planned $margin $logic_cells $estimate]
