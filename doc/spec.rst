@@ -662,7 +662,7 @@ that sampled it, as :doc:`interface` states.
 RTL freeze
 ----------
 
-The RTL is frozen at commit d2df0e3 for release 1.1. It was first frozen at
+The RTL is frozen at commit 45069ac for release 1.1. It was first frozen at
 7794f23 with two engines, and then at fe0c665 with one engine for release
 1.0. From a freeze on, an RTL change needs a reason from a sign-off report, a
 review finding or a failing test, and its run record gives that reason.
@@ -674,7 +674,7 @@ engine placed 51,097 cells against 59,814 for two (run 021). The
 requirements accept one or two engines and ask for the count that comes
 nearest the estimate.
 
-The change to d2df0e3 has its reason in the same counts. Release 1.0 placed
+The change to 45069ac has its reason in the same counts. Release 1.0 placed
 51,304 standard cells with taps apart (run 027), 9% above the estimate with
 the engine count already at its lower bound, and run 021's unit counts put
 the excess in the tracker, which synthesized to 8,898 cells against about
