@@ -246,6 +246,38 @@ module tasks and functions at every call, unrolls their loops and turns an
 array comparison into one nested expression, so the bench would otherwise
 take minutes to compile.
 
+Unit benches
+------------
+
+``make unit`` runs the unit benches, each written from the specification
+and self-checking, at the engine count of design.json (set ``NUM_ENGINES`` to
+run the other one).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - Checks
+   * - ``tests/unit/front``: syndrome, tracker, updater, engine, and the
+       four together
+     - the tracker's entries in every cycle from the cycle after the last
+       beat's merge, and ``done`` in its one cycle; every engine load of the
+       updater (``load``, ``load_vector`` and the syndromes of each test
+       vector), with noise on the entries outside the window in which they
+       are held and core resets in mid-step; golden vectors from
+       ``golden.py``
+   * - ``tests/unit/back``: Chien, winner, Forney, register block, sequencer
+     - root counts and metrics, the winner, corrected symbols, the AXI
+       register map with DROPPED against clears and reads one edge either
+       side of a stray beat, and every step strobe of the sequencer at its
+       Timeline offset with its tag and at no other cycle
+   * - ``tests/unit/top``
+     - a short smoke test of the whole block
+
+``tests/unit/front/run.sh --corrupt`` and ``tests/unit/back/run_tests.sh
+--corrupt`` flip one expected value in each bench, and every bench must then
+fail.
+
 Surviving mutants
 -----------------
 
@@ -303,7 +335,9 @@ in which the RTL's hierarchy no longer exists.
    * - ``u_sequencer``: bit 7 of the third timer stuck at 0 in the updater's
        offset compare
      - one engine
-     - Survives. The updater starts a second time at offset 193 of each
+     - Caught by the sequencer unit bench, which fails on the updater start
+       at offset 193 (``FAIL stray updater_start``). In the top-level bench
+       it survives. The updater starts a second time at offset 193 of each
        codeword on that timer. At the minimum spacing that is the next
        codeword's own updater start. At a larger spacing it reruns the same
        codeword from the same syndromes and deltas, so the store is written

@@ -250,6 +250,14 @@ judged markers.
      -
      -
      -
+   * - :doc:`031_delta_updater`
+     - sign-off of the new RTL (28 passed; record and views from 1.0)
+     - 23.1
+     - 0
+     - 8.9
+     - 0
+     - 0
+     - 7,527
 
 Runs 003 to 008 timed a netlist in which ABC had lost inversions, as run 010
 found. Their figures describe that netlist, not the RTL, and run 011 repeats
