@@ -296,8 +296,12 @@ setting has a draw of its own.
      - 28 of 30
      - 18 of 20
      - 100%, 100%
-   * - one engine
+   * - one engine, release 1.0
      - 27 of 30
+     - 17 of 20
+     - 100%, 100%
+   * - one engine, release 1.1
+     - 29 of 30
      - 17 of 20
      - 100%, 100%
 
