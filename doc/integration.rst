@@ -12,7 +12,13 @@ scan pins on the north edge, with ``clk`` at its centre. Place the block so
 that its west edge faces the symbol demapper, which the input timing assumes
 to abut it.
 
-The abstract is 159.516 x 101.25 um. It obstructs every layer from M1 to M9 over
+These notes describe release 1.1, which places 43,613 standard cells (45,596
+with taps) on a die of 149.1 x 95.0 um. Release 1.0 had the same ports,
+register map, schedule and latency on a die of 159.5 x 101.3 um, so a chip
+floorplan made for 1.0 takes 1.1 with room to spare, but its views must be
+replaced.
+
+The abstract is 149.094 x 95.04 um. It obstructs every layer from M1 to M9 over
 the whole block, so the chip routes nothing across it. Signal pins are on M4
 (west and east) and M5 (north and south). ``VDD`` and ``VSS`` are the M9
 straps of the block's mesh.
@@ -28,18 +34,18 @@ two clocks is timed as a single-cycle path of 889 ps.
 Keep the skew between the ``clk`` and ``axi_aclk`` pins of each instance
 within 20 ps, in every mode and at every corner. The block's constraints add
 these 20 ps to the setup and hold uncertainty of every path between the two
-clocks, and hold on those paths is met by 4.4 ps at FF
+clocks, and hold on those paths is met by 9.2 ps at FF
 after them. The timing models show only port arcs, so chip-level timing
 never sees these internal paths, and this limit is the only check that you
 have on them.
 
 The models give each clock pin the block's insertion delay as its minimum
-and maximum clock tree path (166.3 to 252.5 ps for ``clk`` at SS). The
+and maximum clock tree path (166.0 to 236.8 ps for ``clk`` at SS). The
 port budgets below count from the mean clock arrival at the block's
 registers, so the chip's tree must balance each clock pin against its own
 registers with that insertion delay, which a clock tree builder does when it
 reads the models. The inputs' hold arcs include the insertion delay too (up
-to 186.3 ps at SS), so a pin clocked together with the chip's
+to 159.2 ps at SS), so a pin clocked together with the chip's
 registers would miss hold on every input.
 
 In scan shift, the clock controller drives both clock pins from one 200 MHz
@@ -78,7 +84,7 @@ Scan
 ----
 
 Every flop is a scan flop. The 12 chains run from ``scan_in[n]`` to
-``scan_out[n]`` and hold 472 flops each (chains 0 to 6) or 471 (chains 7 to 11). The few ``axi_clk``
+``scan_out[n]`` and hold 408 flops (chain 0) or 407 (chains 1 to 11). The few ``axi_clk``
 flops end one chain behind a lockup latch (DLLx1), which is open while the
 clock is low. The kit's scan flop has only an inverted output, so a chain of
 odd length inverts its data.
@@ -140,9 +146,10 @@ its pin. The models carry no capacitance or transition limit on the pins, so
 keep each output's load at or below the load in the table, or buffer it at
 the pin.
 
-At SS the worst setup arc of the ``in_*`` pins is 226.8 ps
-against 889 - 355 = 534 ps, and the worst clock-to-output arc of the
-``out_*`` pins at 8 fF is 348.3 ps against 889 - 445 = 444 ps.
+At SS the worst setup arc of the ``in_*`` pins is -62.9 ps
+against 889 - 355 = 534 ps, because every ``in_*`` pin ends in the input
+stage's port registers, and the worst clock-to-output arc of the ``out_*``
+pins at 8 fF is 336.5 ps against 889 - 445 = 444 ps.
 
 Power
 -----
@@ -154,20 +161,20 @@ Power
      - Value
      - Source
    * - power at the workload (typical corner)
-     - 38.5 mW
-     - sign-off power check, run 028
+     - 36.0 mW
+     - sign-off power check, run 033
    * - of which the five SRAMs (estimate)
      - 15.9 mW
-     - sign-off power check, run 028
+     - sign-off power check, run 033
    * - leakage at the typical corner
-     - 0.80 mW
-     - sign-off power check, run 028
+     - 0.79 mW
+     - sign-off power check, run 033
    * - leakage at SS (0.63 V, 100 C)
-     - 1.68 mW
-     - ``barcoo_rsd_SS.lib``, run 028
+     - 1.59 mW
+     - ``barcoo_rsd_SS.lib``, run 033
    * - leakage at FF (0.77 V, 0 C)
-     - 0.73 mW
-     - ``barcoo_rsd_FF.lib``, run 028
+     - 0.72 mW
+     - ``barcoo_rsd_FF.lib``, run 033
 
 The workload is the testbench's sustained run, one codeword every 128
 cycles. The kit's SRAM Liberty is typical only, so every SRAM figure is an
@@ -176,11 +183,11 @@ estimate.
 The supplies enter on the M9 straps ``VDD`` and ``VSS``. The block's static
 drop is checked against 3% per rail with the mesh fed at its M9 pins and
 each SRAM drawing the power of the kit's Liberty, about 3.2 mW, more than
-the 1.5 mW that the requirements assume. It was 1.63% (11.4 mV) on ``VDD``
-and 1.92% (13.5 mV) on ``VSS``. The chip's drop down to the block's M9 pins
+the 1.5 mW that the requirements assume. It was 1.98% (13.8 mV) on ``VDD``
+and 1.94% (13.6 mV) on ``VSS``. The chip's drop down to the block's M9 pins
 adds to the block's own, so the chip's grid must leave room for it. If the
 chip holds the whole path from bump to cell to 3% per rail, its own grid may
-drop at most 1.08% (7.6 mV) down to the block's pins.
+drop at most 1.02% (7.1 mV) down to the block's pins.
 
 Hand-off views
 --------------
@@ -246,8 +253,9 @@ What is not signed off
 The sign-off command judges the block alone. These are outside it:
 
 - flat timing with the chip. Hold inside a block can read a few ps worse
-  in flat timing than alone, so time the chip flat with the netlist and
-  SPEF before you rely on the block's hold margin at FF;
+  in flat timing than alone, so the block is handed off with 9.2 ps of hold
+  at FF, and you should time the chip flat with the netlist and SPEF
+  before you rely on that margin;
 - the 20 ps between the two clock pins, which only the chip can check;
 - dynamic IR drop, and the static drop of the chip's own grid;
 - the SRAMs' timing and power, which rest on a typical-only model;

@@ -279,14 +279,13 @@ The block is built with one engine. The requirements estimate about 47,000
 placed cells, and with the same flow and settings one engine placed 51,097
 cells and two placed 59,814 (run 021), so one engine came nearer. Release
 1.1 forms the syndrome deltas in the updater instead of the tracker (see RTL
-freeze), which took about 8,000 cells from both settings. At placement, one
-engine now places 41,231 cells and two engines 50,707, taps apart (run 031).
-The clock tree and hold repair add about 2,400 cells after placement, so on
-the final database one engine lies about 3,400 cells under the estimate and
-two engines would lie about 6,000 over it, and one engine stays nearer. The
-planned size of the block is therefore about 45,500 placed cells, of which
-about 2,000 are tap cells. The two-engine setting remains the faster
-variant, built and tested but not laid out.
+freeze), which took about 8,000 cells from both settings. On the final
+database one engine now places 43,613 cells and two engines 53,095, taps
+apart (run 033), 3,387 under and 6,095 over the estimate, so one engine
+stays nearer. The planned size of the block is therefore about 45,500
+placed cells, of which about 2,000 are tap cells. The two-engine setting
+remains the faster variant. It is built and tested in CI, and run 033 took
+it through the flow to a final database, but it is not signed off.
 
 Units and pipeline
 ------------------

@@ -258,6 +258,22 @@ judged markers.
      - 0
      - 0
      - 7,527
+   * - :doc:`032_release_1_1_build`
+     - first build of release 1.1 (28 passed; record and views renewed)
+     - 23.6
+     - 0
+     - 9.2
+     - 0
+     - 0
+     - 7,530
+   * - :doc:`033_release_1_1`
+     - release 1.1 (SIGNOFF PASS, release bars)
+     - 23.6
+     - 0
+     - 9.2
+     - 0
+     - 0
+     - 7,530
 
 Runs 003 to 008 timed a netlist in which ABC had lost inversions, as run 010
 found. Their figures describe that netlist, not the RTL, and run 011 repeats

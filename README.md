@@ -11,106 +11,119 @@ symbol.
 
 ![Routed barcoo_rsd](doc/images/barcoo_rsd_routed.png)
 
-The picture shows the routed block of release 1.0 (run 028, whose layout
-is byte for byte that of run 027): a 159.5 x 101.3 um die with the three
-32x46 store SRAMs at 45% of the width, the 256x32 delay buffer in the Chien
-band and the 256x64 delay buffer in the north-east corner, and signal wires
-on M2 to M7. Fill and the supply mesh are hidden.
+The picture shows the routed block of release 1.1 (drawn from run 032,
+whose databases run 033 rebuilt byte for byte): a 149.1 x 95.0
+um die with the three 32x46 store SRAMs at 37% of the width, the 256x32 delay
+buffer in the Chien band and the 256x64 delay buffer in the north-east
+corner, and signal wires on M2 to M7. Fill and the supply mesh are hidden.
 `doc/images/barcoo_rsd_units.png` shows the placed units in colours.
 
-**Release 1.0 is commit ce6b975, and the block is signed off.** Run 028 is
-`make signoff` in a clean clone of ce6b975 with an empty build folder and
-the locked limits beside it: the flow rebuilt the block from RTL to GDS,
-built the hand-off views, and the sign-off command passed with the lock,
-the recorded figures and the committed views compared
+**Release 1.1 is commit 5cff829, and the block is signed off.** Run 033 is
+`make signoff` in a clean clone of 5cff829 with an empty build folder and
+the locked limits and bench beside it: the flow rebuilt the block from RTL
+to GDS, built the hand-off views, and the sign-off command passed with the
+lock, the recorded figures and the committed views compared
 (`SIGNOFF PASS barcoo_rsd: 30 passed`), followed by the project's own checks
-(`10 passed, 0 failed`). `signoff run signoff/barcoo_rsd.toml --release` on
-the same build then passed with nothing open
-(`runs/028_release.rst`).
+(`11 passed, 0 failed`). `signoff run signoff/barcoo_rsd.toml --release` on
+the same build then passed with nothing open (`runs/033_release_1_1.rst`).
+Release 1.0 is commit ce6b975 (run 028).
 
 ## Targets and results
 
-The figures come from run 028, release 1.0 at ce6b975 (`runs/028_release.rst`), unless a row says otherwise. `runs/signoff.csv` holds them, recorded from run 027 at ebe1de5, whose layout is the same.
+Release 1.1 figures come from run 033 at 5cff829, whose layout is byte for
+byte that of run 032, from which `runs/signoff.csv` was recorded. Release
+1.0 figures come from run 028 at ce6b975.
 
-| Target | Specification | Measured | Source |
-|---|---|---|---|
-| Engines | 1 or 2, the count nearest the size estimate | 1 (`FIGURE engines 1`, read from STATUS over AXI) | bench, run 021 for the choice |
-| Throughput | one codeword per 128 cycles with one engine | 128 cycles in the sustained run | `bench_cycles_per_codeword` |
-| Latency | constant, at most 304 cycles with one engine | 280 cycles for every codeword of every run, spread 0 | `bench_latency_cycles`, `scripts/check_latency.tcl` |
-| Core clock, 889 ps at SS, 5% OCV, 27 ps uncertainty | setup slack >= 0 | +21.5 ps (func), +2352.4 ps (shift at 200 MHz) | extracted, both modes |
-| Hold at FF, 8 ps uncertainty | slack >= 0 | +4.3 ps (func and shift) | extracted |
-| Clock tree | built, skew and port registers near the mean | 35.0 ps skew, 32.7 ps worst clock slew, 20.0 ps worst port-register offset | check `clocks` |
-| Slew and capacitance | within the Liberty limits | no pin over either limit at any corner | check `electrical` |
-| Placed cells | about 51,000 with one engine (requirements' estimate about 47,000) | 51,304 standard cells without taps, 53,464 with the 2,160 taps (+4.8%), 48,330 after synthesis | check `placement`, `scripts/check_cells.tcl` |
-| Outline and utilization | 1.6:1, 54% at the floorplan | die 159.5 x 101.3 um (16,151 um2), core 155.2 x 96.9 um, 54% at the floorplan, 57.3% after routing | check `placement`, `scripts/check_floorplan.tcl` |
-| Static IR drop | at most 3% per rail | 1.92% (13.5 mV) on VSS, 1.63% (11.4 mV) on VDD, with the kit's SRAM Liberty power of about 3.2 mW per SRAM, more than the requirements' 1.5 mW | check `ir`, fed at the M9 pins |
-| Power | reported | 38.5 mW at the workload, 15.9 mW of it in the SRAMs (estimates), 0.80 mW leakage at the typical corner | check `power` |
-| Routing and DRC | clean | no overflow, 0 router markers, 0 judged DRC markers | check `drc` |
-| Scan | 12 chains, lockup latch between the clock trees | 12 chains, one lockup latch; the shift through every chain of the final netlist passes | `make scan_shift` |
-| SLVT share | at most 25% of cells | 18.2% of 51,304 cells | `scripts/check_slvt.tcl` |
-| Floorplan | bands from west to east in data-flow order, regions under 75% | every unit at least 89% inside its band, centres in band order, regions 31 to 68% placed | `scripts/check_floorplan.tcl`, run 024 |
-| Clock skew and insertion per tree | reported | `core_clk` 35.0 ps skew, 224.4 ps mean insertion at SS over 5,598 registers; `axi_clk` 9.7 ps, 248.9 ps over 61 | `make clock_report` |
-| Flat timing across a hierarchy | applies to a block with hardened children | not applicable: `barcoo_rsd` is one flat level | |
-| Four-state simulation | no unknown control output after reset | passes on the RTL and on the final netlist | `scripts/fourstate/fourstate.sh` |
-| Equivalence, RTL check, gate simulation, LVS | pass | pass | sign-off checks |
-| Mutants | 85% of 30, 70% of 20 | 90% and 85% | check `mutants` |
-| Coverage | 90% of lines and branches | 100% of lines, 100% of branches | check `coverage` |
+| Target | Specification | Release 1.0 | Release 1.1 | Source |
+|---|---|---|---|---|
+| Engines | 1 or 2, the count nearest the size estimate | 1 | 1 (`FIGURE engines 1`, read from STATUS over AXI) | bench, runs 021 and 031 for the choice |
+| Throughput | one codeword per 128 cycles with one engine | 128 cycles | 128 cycles in the sustained run | `bench_cycles_per_codeword` |
+| Latency | constant, at most 304 cycles with one engine | 280 cycles, spread 0 | 280 cycles for every codeword of every run, spread 0 | `bench_latency_cycles`, `scripts/check_latency.tcl` |
+| Core clock, 889 ps at SS, 5% OCV, 27 ps uncertainty | setup slack >= 0 | +21.5 ps (func), `in_valid` to DROPPED | +23.6 ps (func), `rst_n` to the tracker queue; +2339.9 ps (shift at 200 MHz) | extracted, both modes |
+| Hold at FF, 8 ps uncertainty | slack >= 0, handed off with at least +6 ps | +4.3 ps | +9.2 ps (func and shift) | extracted |
+| Placed cells, taps apart | at most the requirements' estimate of about 47,000 | 51,304 | 43,613 (45,596 with the 1,983 taps), 40,233 after synthesis | `scripts/check_cells.tcl`, check `placement` |
+| Outline and utilization | 1.6:1, 54% at the floorplan | 159.5 x 101.3 um (16,151 um2) | 149.1 x 95.0 um (14,170 um2), core 144.8 x 90.7 um, 54% at the floorplan, 57.8% after routing | check `placement`, `scripts/check_floorplan.tcl` |
+| Static IR drop | at most 3% per rail | 1.92% (VSS) | 1.98% (13.8 mV) on VDD, 1.94% (13.6 mV) on VSS, with the kit's SRAM Liberty power of about 3.2 mW per SRAM | check `ir`, fed at the M9 pins |
+| Power at the workload | reported | 38.5 mW | 36.0 mW, 15.9 mW of it in the SRAMs (estimates) | check `power` |
+| Leakage at TT | reported | 0.80 mW | 0.79 mW | check `power` |
+| Wire | reported | 290,217 um | 233,750 um | check `routing` |
+| Clock tree | built, skew and port registers near the mean | 35.0 ps skew | 24.8 ps skew at SS, 222.9 ps mean insertion over 4,824 registers | check `clocks`, `make clock_report` |
+| Slew and capacitance | within the Liberty limits | none over | no pin over either limit at any corner | check `electrical` |
+| Routing and DRC | clean | 0 markers | no overflow, 0 router markers, 0 judged DRC markers | check `drc` |
+| Scan | 12 chains, lockup latch between the clock trees | passes | 12 chains, one lockup latch; the shift through every chain of the final netlist passes | `make scan_shift` |
+| SLVT share | at most 25% of cells | 18.2% | 20.2% of 43,613 cells | `scripts/check_slvt.tcl` |
+| Floorplan | bands from west to east in data-flow order, regions under 75% | passes | every unit at least 91% inside its band, centres in band order, regions 35 to 71% placed | `scripts/check_floorplan.tcl` |
+| Port registers | `in_*` end in the west band, `out_*` start in the east band, `axi_*` in the register block | `in_valid`, `in_start` reach the register block | every `in_*` pin ends in `u_input`, every `out_*` pin starts in `u_output`, every `axi_*` pin in `u_regs` | `scripts/check_port_registers.tcl` |
+| Flat timing across a hierarchy | applies to a block with hardened children | not applicable | not applicable: `barcoo_rsd` is one flat level | |
+| Four-state simulation | no unknown control output after reset | passes | passes on the RTL and on the final netlist | `scripts/fourstate/fourstate.sh` |
+| Equivalence, RTL check, gate simulation, LVS | pass | pass | pass | sign-off checks |
+| Mutants | 85% of 30, 70% of 20 | 90%, 85% | 96.7%, 85% | check `mutants` |
+| Coverage | 90% of lines and branches | 100%, 100% | 100% of lines, 100% of branches | check `coverage` |
 
 SRAM timing and power rest on the kit's typical-only Liberty with a 10%
-derate, so every figure that involves an SRAM is an estimate. The requirements
-estimated about 47,000 placed cells. The tracker came out at about three times
-its estimate and the Chien counters at 1.4 times, so with one engine the block
-places 9% more cells than that estimate, and the specification plans for
-about 51,000.
+derate, so every figure that involves an SRAM is an estimate. Release 1.1
+recovered the area by forming the test vectors' syndrome deltas in the
+updater, term by term during the previous engine step, instead of in the
+tracker beat by beat (runs 029 and 031). The hold margin of release 1.1
+cost 602 hold buffers and 44 um2 (run 031).
 
 ## Status
 
-The RTL is frozen at fe0c665, which builds the block with one engine (see
-the specification, section RTL freeze).
+The RTL is frozen at 45069ac for release 1.1 (see the specification,
+section RTL freeze).
 
 Closed:
 
 - specification, interface, integration notes and the review table
-  (`doc/`), with the one-engine setting and its review;
+  (`doc/`), with the one-engine setting and the area recovery, each with
+  its review;
 - the bit-exact reference model and its vectors, at both engine settings;
 - the RTL at `NUM_ENGINES` = 1 and 2 from the same source, five SRAMs behind
   wrappers with corrected simulation models, clock gates behind a wrapper;
-- the self-checking testbench, whose nine runs pass at both settings, with
-  coverage at 100% and mutants above both bars at one engine;
+- the self-checking top-level testbench, whose nine runs pass unchanged at
+  both settings, with coverage at 100% and mutants above both bars at one
+  engine, and unit benches for every changed unit and the sequencer;
 - constraints for `func` and `shift`, and the flow from synthesis to GDS in
   make rules, with the units fenced in their bands through global placement
   (run 024);
-- release 1.0: the whole sign-off of the one-engine block in both modes at
-  every corner with the release bars, the project's own checks, and the
-  hand-off views held equal to the committed ones (run 028);
+- release 1.0 (run 028) and release 1.1 (run 033): the whole sign-off of
+  the one-engine block in both modes at every corner with the release bars,
+  the project's own checks, and the hand-off views held equal to the
+  committed ones;
+- the placed size at or below the requirements' estimate (43,613 cells
+  without taps, run 033), and hold at FF handed off with +9.2 ps;
+- the review findings on release 1.0: no input port reaches the register
+  block through logic, the floorplan check takes a unit from the hierarchy
+  (run 030), and the test ECO routed clean on the release 1.1 layout
+  (run 033);
 - register duplication that undoes a copy that does not help its group
   (runs 022 and 028), and a flow that rebuilds the same databases at a
-  fixed thread count (runs 023, 027 and 028);
-- the ECO stage's routing, which failed at the clock-rule nets' pin shapes
-  (run 025).
+  fixed thread count (runs 023, 028 and 033).
 
 Open:
 
 - the ECO stage's retry in a new session after a pin without access point
-  (DRT-1231), which the test ECO on the release layout needed, came after
-  release 1.0 (run 025); the release flow did not run the ECO, since its
-  extracted timing needed no repair;
-- three mutants survive in each draw at one engine (all modules and
-  control logic), each invisible at the ports (`doc/verification.rst`);
-- hold at FF passes by 4.3 ps; the block has not been timed flat inside a
-  chip, where hold inside a block can read a few ps worse;
+  (DRT-1231) has not been needed since run 025: the test ECO on the release
+  1.1 layout routed in one call, and the release flows ran no ECO, since
+  their extracted timing needed no repair;
+- four mutants survive in the top-level bench's draw at one engine, each
+  invisible at the ports: one in the sequencer, which its unit bench
+  catches, and three in the Chien counters' control logic
+  (`doc/verification.rst`);
+- the block has not been timed flat inside a chip, where hold inside a
+  block can read a few ps worse;
 - the fences cost 22% more wire and 8 ps of setup against guided placement
   (run 027);
-- the floorplan check lists the engine's clock buffers as units of no area
-  on the final database, which changes no verdict (run 028);
 - the hand-off Liberty carries no OCV derate and no clock uncertainty, so
   the chip's own apply to them (`doc/integration.rst`);
 - SRAM timing and power rest on typical-only Liberty (estimates).
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit ce6b975 (run 028). Its hand-off views come from the
-final database of that run by `make views`:
+Release 1.1 is commit 5cff829 (run 033), and release 1.0 is commit ce6b975
+(run 028). Both have the same ports, registers map, schedule and latency,
+and give the same output for every input. The hand-off views of release 1.1
+come from the final database of run 033 by `make views`:
 
 | View | Where |
 |---|---|
@@ -147,8 +160,9 @@ The test command, which CI runs, is:
 | `make duplicate` | the register-duplication stage and its report |
 | `make early` | the early sign-off run on the placed database |
 | `make check_floorplan` | the floorplan and scan check on the placed database |
+| `make check_port_registers` | the first register of every input port and the last of every output port, with unit and place, on the final database |
 | `make check_slvt` | the SLVT share of the placed database |
-| `make check_cells` | the placed cell count against the specification's planned size |
+| `make check_cells` | the placed cell count against the specification's planned size and the requirements' estimate, by unit |
 | `make check_latency` | the latency of every bench run against the specification's table |
 | `make final` | the flow from synthesis to the final database, DEF, netlist and GDS |
 | `make signoff` | builds the block to GDS, then runs the whole sign-off command and the project's own checks on the final layout, with a `N passed, N failed` summary |
