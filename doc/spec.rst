@@ -570,8 +570,9 @@ Floorplan
 
 The block is a rectangle of 1.6:1 with its long side from west to east. Its
 core is sized from the scan-inserted netlist at 54% utilization, counting
-standard cells and macros: 6,865 um2 of cells and 1,258 um2 of macros give a
-core of 155.2 x 96.9 um and a die of 159.5 x 101.3 um. The data flow runs
+standard cells and macros: 5,834 um2 of cells and 1,258 um2 of macros give a
+core of 144.8 x 90.7 um and a die of 149.1 x 95.0 um (release 1.1; release
+1.0 had 159.5 x 101.3 um). The data flow runs
 from west to east, and the units lie in bands in that order. Each band is
 sized from its units' area, and the logic bands are then scaled together to
 fill the width that the SRAM bands leave. A cell's area counts here as at
@@ -626,7 +627,7 @@ to it at 1.08 um pitch, since each SRAM draws about 4.5 mA. Signals and
 clocks use M2 to M7. The kit's SRAM Liberty gives about 3.2 mW per SRAM at
 889 ps (15.9 mW for the five in run 027), more than the 1.5 mW that the
 requirements assume, so the grid is sized for the Liberty figure and the
-static drop is checked with it: 1.92% on the worse rail in run 027.
+static drop is checked with it: 1.98% on the worse rail in run 033.
 
 Timing budget
 -------------
