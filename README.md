@@ -179,7 +179,7 @@ reruns when the content of its inputs changes, not their dates, and at a
 fixed thread count (`THREADS`, 8 by default) a rebuild writes the same
 databases byte for byte. The flow takes about 55 minutes on 8 threads from
 a clean checkout to GDS, and the sign-off command about 12 more. CI runs its
-steps in four lanes side by side in about 17 minutes.
+steps in four lanes side by side in about 11 minutes (674 s on a clean clone of 503f1f7 with an empty `HOME`).
 
 ## Documents
 
