@@ -97,13 +97,14 @@ value = "bench_max_latency_cycles - bench_min_latency_cycles"
 max = 0
 
 # Outline: the 54% outline of the frozen two-engine scan netlist
+# (160.6 x 102.1 um)
 [[goal]]
 figure = "die_area_um2"
-max = 18320
+max = 16400
 
 # Outline with one engine: the 54% outline of the frozen one-engine scan
-# netlist (159.5 x 101.3 um); the term is zero with two engines
+# netlist (149.1 x 95.0 um); the term is zero with two engines
 [[goal]]
 figure = "one_engine_die_area_um2"
 value = "die_area_um2 * (2 - bench_engines)"
-max = 16160
+max = 14180
