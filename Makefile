@@ -3,8 +3,6 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -ec
 TOP := barcoo_rsd
-CONFIG := signoff/$(TOP).toml
-THREADS ?= 8
 RTL_FILES := rtl/barcoo_pkg.sv $(filter-out rtl/barcoo_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 BENCH_FILES := $(sort $(wildcard tb/*.sv)) $(sort $(wildcard tb/models/*.sv))
 # The bench build folder follows the engine count, set in flow/flow.mk
@@ -13,6 +11,7 @@ BENCH_JOBS ?= 4
 SIGNOFF_JOBS ?= 8
 
 include flow/flow.mk
+CONFIG := signoff/$(DESIGN).toml
 
 .PHONY: test model cases unit fourstate fourstate_netlist check_slvt check_cells bench check_latency function early signoff \
 	clock_report scan_shift check_views views_commit
@@ -51,10 +50,10 @@ check_slvt: $(B)/4_place.odb
 
 # Compare the placed cell count with the planned size
 check_cells: $(B)/4_place.odb
-	scripts/check_cells.tcl $(B)/4_place.odb
+	scripts/check_cells.tcl $(B)/4_place.odb $(DESIGN)
 
 # Build and run the top-level bench with the project's own Verilator build,
-# at the engine count of design.json or of the make line
+# at the engine count of the level's design file or of the make line
 bench:
 	@mkdir -p $(TB_BUILD)
 	@echo "bench: NUM_ENGINES = $(NUM_ENGINES), built in $(TB_BUILD)"
@@ -62,7 +61,7 @@ bench:
 		--output-groups 4 --output-split-cfuncs 1000 -CFLAGS -O1 -DBARCOO_NUM_ENGINES=$(NUM_ENGINES) \
 		-Mdir $(TB_BUILD) $(RTL_FILES) $(BENCH_FILES)
 	passed=0; failed=0; \
-	for run in $$(python3 -c 'import json;print(" ".join(a.split("=")[1] for a in json.load(open("design.json"))["bench"]["plusargs"]))'); do \
+	for run in $$(python3 -c 'import json;print(" ".join(a.split("=")[1] for a in json.load(open("$(DESIGN_FILE)"))["bench"]["plusargs"]))'); do \
 		$(TB_BUILD)/V$(TOP)_tb +test=$$run +period_ns=0.889 > $(TB_BUILD)/$$run.log 2>&1 || true; \
 		if [ "$$(grep -v '^- ' $(TB_BUILD)/$$run.log | tail -1)" = "BENCH PASS" ]; then passed=$$((passed + 1)); echo "bench: $$run passed"; \
 		else failed=$$((failed + 1)); echo "bench: $$run FAILED"; tail -5 $(TB_BUILD)/$$run.log; fi; \
@@ -71,20 +70,20 @@ bench:
 
 # Check the latency of every bench run against its engine count
 check_latency:
-	scripts/check_latency.tcl $$(python3 -c 'import json;print(" ".join("$(TB_BUILD)/" + a.split("=")[1] + ".log" for a in json.load(open("design.json"))["bench"]["plusargs"]))')
+	scripts/check_latency.tcl $$(python3 -c 'import json;print(" ".join("$(TB_BUILD)/" + a.split("=")[1] + ".log" for a in json.load(open("$(DESIGN_FILE)"))["bench"]["plusargs"]))')
 
 # Run the sign-off checks of the function group
 function:
-	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(SIGNOFF_JOBS)
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function_$(DESIGN) -j $(SIGNOFF_JOBS)
 
 # Check the constraints and taps on the placed database
 early: $(B)/4_place.odb
-	signoff run $(CONFIG) --early $(B)/4_place.odb -j $(SIGNOFF_JOBS)
+	signoff run $(CONFIG) --early $(B)/4_place.odb --out build/signoff/early_$(DESIGN) -j $(SIGNOFF_JOBS)
 
 # Build the block to GDS, run the whole sign-off command and the project's
 # own checks on the final layout
 signoff: $(B)/1_synth.v $(B)/6_final.odb
-	scripts/signoff_steps.sh
+	scripts/signoff_steps.sh $(DESIGN)
 
 # Report clock skew and insertion delay of the final layout
 clock_report: $(B)/6_final.odb
@@ -103,4 +102,6 @@ check_views: views
 # where they are committed
 views_commit: views
 	@mkdir -p views
-	cp $(B)/views/$(TOP).lef $(B)/views/$(TOP)_SS.lib $(B)/views/$(TOP)_FF.lib views/
+	cp $(B)/views/$(TOP).lef views/$(DESIGN).lef
+	cp $(B)/views/$(TOP)_SS.lib views/$(DESIGN)_SS.lib
+	cp $(B)/views/$(TOP)_FF.lib views/$(DESIGN)_FF.lib

@@ -6,13 +6,26 @@ SHELL := /bin/bash
 
 YOSYS ?= yosys
 OPENROAD ?= openroad
-B ?= build/barcoo_rsd
+# The level: barcoo_rsd, the released block from design.json, or the
+# full-rate derivative barcoo_rsd_x2 from designs/barcoo_rsd_x2.json. Both
+# have the top module barcoo_rsd; each builds in a folder of its own.
+DESIGN ?= barcoo_rsd
+ifeq ($(DESIGN),barcoo_rsd)
+DESIGN_FILE := design.json
+else
+DESIGN_FILE := designs/$(DESIGN).json
+endif
+ifeq ($(wildcard $(DESIGN_FILE)),)
+$(error no design file $(DESIGN_FILE) for level $(DESIGN))
+endif
+export DESIGN DESIGN_FILE
+B ?= build/$(DESIGN)
 export BUILD_DIR := $(B)
 
-# The engine count comes from design.json unless the make line sets it. The
-# file that holds it changes only with its content, so that a stage reruns
-# only when the count changes.
-NUM_ENGINES ?= $(shell python3 -c 'import json;print(json.load(open("design.json"))["defines"]["BARCOO_NUM_ENGINES"])')
+# The engine count comes from the level's design file unless the make line
+# sets it. The file that holds it changes only with its content, so that a
+# stage reruns only when the count changes.
+NUM_ENGINES ?= $(shell python3 -c 'import json;print(json.load(open("$(DESIGN_FILE)"))["defines"]["BARCOO_NUM_ENGINES"])')
 export NUM_ENGINES
 RTL := $(sort $(wildcard rtl/*.sv))
 # The make rules themselves are left out of the stamps, so that a new rule
@@ -145,14 +158,14 @@ check_floorplan: $(B)/4_place.odb
 check_port_registers: $(B)/6_final.odb
 	CHECK_DB=$(B)/6_final.odb $(OPENROAD) -no_splash -no_init -exit scripts/check_port_registers.tcl 2>&1 | tee $(B)/logs/check_port_registers.log
 
-image: doc/images/barcoo_rsd_units.png doc/images/barcoo_rsd_placed.png doc/images/barcoo_rsd_routed.png
-doc/images/barcoo_rsd_units.png: $(B)/4_place.odb flow/unit_image.tcl
+image: doc/images/$(DESIGN)_units.png doc/images/$(DESIGN)_placed.png doc/images/$(DESIGN)_routed.png
+doc/images/$(DESIGN)_units.png: $(B)/4_place.odb flow/unit_image.tcl
 	@mkdir -p doc/images
 	QT_QPA_PLATFORM=offscreen IMAGE_FILE=$@ $(OPENROAD) -no_splash -no_init -gui -exit flow/unit_image.tcl 2>&1 | tee $(B)/logs/image_units.log
 	convert $@ -colors 16 PNG8:$@
-doc/images/barcoo_rsd_placed.png: $(B)/5_duplicate.odb flow/image.tcl
+doc/images/$(DESIGN)_placed.png: $(B)/5_duplicate.odb flow/image.tcl
 	$(call layout_image,5_duplicate)
-doc/images/barcoo_rsd_routed.png: $(B)/6_final.odb flow/image.tcl
+doc/images/$(DESIGN)_routed.png: $(B)/6_final.odb flow/image.tcl
 	$(call layout_image,6_final)
 
 # Hand-off views: the abstract with copies of the final netlist, parasitics,

@@ -2,22 +2,38 @@
 # Placed cell count check \
 exec env CHECK_CELLS_ARGS="$*" openroad -no_splash -no_init -exit "$0"
 
-# Allow 10% either side of the planned count. A block built with the other
-# engine count (52,964 placed cells in run 031, 16% over) must fail.
+# Allow 10% either side of the level's planned count. A block built with the
+# other engine count (52,964 placed cells in run 031 against the one-engine
+# plan, 16% over) must fail.
 set margin 10
 
 set arguments {}
 if {[info exists ::env(CHECK_CELLS_ARGS)]} {
   set arguments $::env(CHECK_CELLS_ARGS)
 }
-if {[llength $arguments] != 1} {
-  puts "usage: check_cells.tcl DATABASE"
+if {[llength $arguments] < 1 || [llength $arguments] > 2} {
+  puts "usage: check_cells.tcl DATABASE ?LEVEL?"
   exit 1
 }
 set database [lindex $arguments 0]
+set level barcoo_rsd
+if {[llength $arguments] == 2} {
+  set level [lindex $arguments 1]
+}
+# Each level's section of the specification and the words that give its
+# planned size
+set plans {
+  barcoo_rsd {{Engine count} block}
+  barcoo_rsd_x2 {{Full-rate derivative} derivative}
+}
+if {![dict exists $plans $level]} {
+  puts "FAIL: no planned size is known for level $level"
+  exit 1
+}
+lassign [dict get $plans $level] plan_section plan_noun
 set_thread_count 1
 
-# Read the planned count from the specification's Engine count section
+# Read a section of the specification as one line of text
 set spec doc/spec.rst
 if {![file readable $spec]} {
   puts "FAIL: $spec cannot be read"
@@ -26,28 +42,39 @@ if {![file readable $spec]} {
 set channel [open $spec]
 set text [read $channel]
 close $channel
-set start [string first "\nEngine count\n---" $text]
-if {$start < 0} {
-  puts "FAIL: no section Engine count in $spec"
-  exit 1
+proc spec_section {title} {
+  global text spec
+  set start [string first "\n$title\n---" $text]
+  if {$start < 0} {
+    puts "FAIL: no section $title in $spec"
+    exit 1
+  }
+  set section [string range $text [expr {$start + 1}] end]
+  set skip [expr {[string length $title] + 1}]
+  if {[regexp -indices {\n[^\n]+\n---+\n} [string range $section $skip end] next]} {
+    set section [string range $section 0 [expr {[lindex $next 0] + $skip}]]
+  }
+  regsub -all {\s+} $section " "
 }
-set section [string range $text [expr {$start + 1}] end]
-if {[regexp -indices {\n[^\n]+\n---+\n} [string range $section 14 end] next]} {
-  set section [string range $section 0 [expr {[lindex $next 0] + 14}]]
-}
-set section [regsub -all {\s+} $section " "]
-if {![regexp {planned size of the block is [a-z ]*about ([0-9,]+) placed cells} $section -> planned]} {
-  puts "FAIL: section Engine count of $spec gives no planned size in placed cells"
+set section [spec_section $plan_section]
+if {![regexp "planned size of the $plan_noun is \[a-z \]*about (\[0-9,\]+) placed cells" $section -> planned]} {
+  puts "FAIL: section $plan_section of $spec gives no planned size of the $plan_noun in placed cells"
   exit 1
 }
 set planned [string map {, ""} $planned]
-puts "check_cells: planned size $planned placed cells ($spec, section Engine count), margin $margin%"
-if {![regexp {requirements estimate about ([0-9,]+) placed cells} $section -> estimate]} {
+puts "check_cells: level $level, planned size $planned placed cells ($spec, section $plan_section), margin $margin%"
+
+# The requirements' estimate chose the released block's engine count, so it
+# binds that level only and is printed beside the derivative's count
+set estimate_section [spec_section "Engine count"]
+if {![regexp {requirements estimate about ([0-9,]+) placed cells} $estimate_section -> estimate]} {
   puts "FAIL: section Engine count of $spec gives no estimate of the requirements"
   exit 1
 }
 set estimate [string map {, ""} $estimate]
-puts "check_cells: the requirements' estimate is $estimate placed cells, taps apart"
+set estimate_binds [expr {$level eq "barcoo_rsd"}]
+puts "check_cells: the requirements' estimate is $estimate placed cells, taps apart,\
+[expr {$estimate_binds ? "a limit for this level" : "printed beside this level's count"}]"
 
 # Read the database
 if {![file exists $database]} {
@@ -114,7 +141,8 @@ set difference [expr {100.0 * ($cells - $planned) / $planned}]
 set logic_cells [expr {$cells - $taps}]
 puts [format "check_cells: %d placed standard cells (%d of them taps), planned %d, difference %+.1f%%" \
   $cells $taps $planned $difference]
-puts [format "check_cells: %d placed standard cells without taps, estimate %d" $logic_cells $estimate]
+puts [format "check_cells: %d placed standard cells without taps, the requirements' estimate %d (%+.1f%%)" \
+  $logic_cells $estimate [expr {100.0 * ($logic_cells - $estimate) / $estimate}]]
 set misses 0
 if {abs($difference) > $margin} {
   puts [format "FAIL: %d placed cells differ from the planned %d by %+.1f%%, more than the %d%% allowed" \
@@ -122,8 +150,8 @@ if {abs($difference) > $margin} {
   incr misses
 }
 
-# Hold the cells without taps to the requirements' estimate
-if {$logic_cells > $estimate} {
+# Hold the released block's cells without taps to the requirements' estimate
+if {$estimate_binds && $logic_cells > $estimate} {
   puts [format "FAIL: %d placed cells without taps exceed the estimate of %d by %d" \
     $logic_cells $estimate [expr {$logic_cells - $estimate}]]
   incr misses
@@ -131,5 +159,10 @@ if {$logic_cells > $estimate} {
 if {$misses > 0} {
   exit 1
 }
-puts [format "PASS: %d placed cells, %+.1f%% against the planned %d, within %d%%; %d without taps, at most %d" \
-  $cells $difference $planned $margin $logic_cells $estimate]
+if {$estimate_binds} {
+  puts [format "PASS: %d placed cells, %+.1f%% against the planned %d, within %d%%; %d without taps, at most %d" \
+    $cells $difference $planned $margin $logic_cells $estimate]
+} else {
+  puts [format "PASS: %d placed cells, %+.1f%% against the planned %d of level %s, within %d%%; %d without taps, estimate %d" \
+    $cells $difference $planned $level $margin $logic_cells $estimate]
+}

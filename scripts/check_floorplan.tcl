@@ -59,8 +59,9 @@ foreach inst [$block getInsts] {
   }
 }
 set fraction [expr {$used / [box_area [$block getCoreArea]]}]
-item utilization [expr {abs($fraction - $utilization) <= 0.01}] \
-  [format "%.1f%% at the floorplan, planned %.0f%%" [expr {100 * $fraction}] [expr {100 * $utilization}]]
+item utilization [expr {$fraction <= $utilization_limit}] \
+  [format "%.1f%% at the floorplan, %.0f%% when the core was frozen, at most %.0f%%" \
+    [expr {100 * $fraction}] [expr {100 * $utilization}] [expr {100 * $utilization_limit}]]
 
 # Check the outline on the placed design
 set block [open_db $placed_db]
@@ -69,6 +70,13 @@ set core [$block getCoreArea]
 set core_width [um [expr {[$core xMax] - [$core xMin]}]]
 set core_height [um [expr {[$core yMax] - [$core yMin]}]]
 set ratio [expr {$core_width / $core_height}]
+lassign [dict get $frozen_core $level] core_sites core_rows
+set frozen_width [expr {$core_sites * 0.054}]
+set frozen_height [expr {$core_rows * 0.27}]
+item "core $level" [expr {abs($core_width - $frozen_width) < 0.001 && abs($core_height - $frozen_height) < 0.001 &&
+    [$core xMin] == round($core_margin * 1000) && [$core yMin] == round($core_margin * 1000)}] \
+  [format "core %.3f x %.3f um from (%.2f, %.2f), frozen %.3f x %.3f um from (%.2f, %.2f)" \
+    $core_width $core_height [um [$core xMin]] [um [$core yMin]] $frozen_width $frozen_height $core_margin $core_margin]
 item outline [expr {abs($ratio - $aspect_ratio) <= 0.02}] \
   [format "core %.2f x %.2f um, %.3f:1 west to east" $core_width $core_height $ratio]
 
@@ -203,6 +211,32 @@ dict for {unit band} $unit_band {
 }
 if {$order == 0} {
   item "order" 1 "unit centres run [join $band_names { to }] from west to east"
+}
+
+# Check that the engines' regions run from north to south in the order of
+# their names, each no longer than the level allows either way, so that the
+# broadcast loop of each engine stays short
+set engine_regions {}
+dict for {name box} $region_boxes {
+  if {[string match *u_engine* $name]} {
+    lappend engine_regions [list [lindex [split $name .] end] $name]
+  }
+}
+set engine_regions [lmap pair [lsort -dictionary -index 0 $engine_regions] { lindex $pair 1 }]
+if {$engine_regions eq ""} {
+  item "engine regions" 0 "no region of an engine"
+}
+set previous_bottom ""
+foreach name $engine_regions {
+  lassign [dict get $region_boxes $name] x0 y0 x1 y1
+  set width [um [expr {$x1 - $x0}]]
+  set height [um [expr {$y1 - $y0}]]
+  set aspect [expr {max($width, $height) / min($width, $height)}]
+  set ok [expr {$aspect <= $engine_aspect_limit && ($previous_bottom eq "" || $y1 <= $previous_bottom)}]
+  item "engine $name" $ok [format "region %.1f x %.1f um from y %.1f to %.1f, %.2f:1, at most %.2f:1, %s" \
+    $width $height [um $y0] [um $y1] $aspect $engine_aspect_limit \
+    [expr {$previous_bottom eq "" ? "northmost" : "south of the one before"}]]
+  set previous_bottom $y0
 }
 
 # Check that each SRAM lies in its band, and the delay buffers against the

@@ -77,8 +77,13 @@ dict for {engines figures} $latency_by_engines {
   puts "latency: specified at NUM_ENGINES = $engines: [lindex $figures 0] cycles, limit [lindex $figures 1]"
 }
 
-# Check that a log is given for every run of the bench
-set channel [open design.json]
+# Check that a log is given for every run of the bench of the level's
+# design file: design.json unless DESIGN_FILE names another
+set design_file design.json
+if {[info exists ::env(DESIGN_FILE)]} {
+  set design_file $::env(DESIGN_FILE)
+}
+set channel [open $design_file]
 set plusargs [dict get [json::json2dict [read $channel]] bench plusargs]
 close $channel
 set names {}

@@ -26,8 +26,8 @@ export FLOW_THREADS=${CI_FLOW_THREADS:-8}
 export BENCH_JOBS=${CI_BENCH_JOBS:-3}
 export SIGNOFF_JOBS=${CI_SIGNOFF_JOBS:-4}
 engines=$(python3 -c 'import json;print(json.load(open("design.json"))["defines"]["BARCOO_NUM_ENGINES"])')
-other_engines=$((3 - engines))
-echo "$prefix: NUM_ENGINES $engines, bench also at $other_engines; flow threads $FLOW_THREADS," \
+x2_engines=$(python3 -c 'import json;print(json.load(open("designs/barcoo_rsd_x2.json"))["defines"]["BARCOO_NUM_ENGINES"])')
+echo "$prefix: barcoo_rsd at NUM_ENGINES $engines, bench of barcoo_rsd_x2 at $x2_engines; flow threads $FLOW_THREADS," \
   "sign-off cores $SIGNOFF_JOBS, bench compile jobs $BENCH_JOBS"
 
 # Check the placed design. Only the placement runs under make: the checks
@@ -65,12 +65,12 @@ function_lane() {
   step cases make cases
   step fourstate make fourstate
   step function make function
-  step latency scripts/check_latency.tcl build/signoff/function/bench/run.*.log
+  step latency scripts/check_latency.tcl build/signoff/function_barcoo_rsd/bench/run.*.log
 }
 
 other_bench_lane() {
-  step bench_other make bench NUM_ENGINES=$other_engines
-  step latency_other make check_latency NUM_ENGINES=$other_engines
+  step bench_x2 make bench DESIGN=barcoo_rsd_x2
+  step latency_x2 make check_latency DESIGN=barcoo_rsd_x2
 }
 
 unit_lane() {

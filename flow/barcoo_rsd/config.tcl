@@ -1,21 +1,38 @@
 # Barcoo-RSD block settings
 
+# The top module of both levels
 set design barcoo_rsd
-set build_dir build/barcoo_rsd
+
+# The level: barcoo_rsd, the released block, or barcoo_rsd_x2, the full-rate
+# derivative with two engines, each from its own design file
+set level barcoo_rsd
+if {[info exists ::env(DESIGN)]} {
+  set level $::env(DESIGN)
+}
+set design_files {barcoo_rsd design.json barcoo_rsd_x2 designs/barcoo_rsd_x2.json}
+if {![dict exists $design_files $level]} {
+  error "unknown level $level"
+}
+set design_file [dict get $design_files $level]
+set build_dir build/$level
 if {[info exists ::env(BUILD_DIR)]} {
   set build_dir $::env(BUILD_DIR)
 }
-set threads 8
+
+# Threads of each level, pinned, because detailed routing repeats exactly
+# only at a fixed count. With both levels built side by side, 8 and 7 fill
+# the machine's 15 cores.
+set threads [dict get {barcoo_rsd 8 barcoo_rsd_x2 7} $level]
 if {[info exists ::env(FLOW_THREADS)]} {
   set threads $::env(FLOW_THREADS)
 }
 
-# Engine count, from the make line or else design.json
+# Engine count, from the make line or else the level's design file
 if {[info exists ::env(NUM_ENGINES)]} {
   set num_engines $::env(NUM_ENGINES)
 } else {
   package require json
-  set channel [open design.json]
+  set channel [open $design_file]
   set num_engines [dict get [json::json2dict [read $channel]] defines BARCOO_NUM_ENGINES]
   close $channel
 }
@@ -29,14 +46,25 @@ set macros {fakeram_256x64 fakeram7_256x32 fakeram_32x46}
 # Scan
 set scan_enable scan_en
 
-# Floorplan
+# Floorplan. Each level's core is frozen, in sites and rows from the
+# margin: the 54% outline of its scan netlist at 1.6:1 when the level was
+# first sized (45069ac: 14,170 um2 with one engine, 16,390 um2 with two).
+# A later synthesis moves the utilization, not the die.
 set utilization 0.54
 set aspect_ratio 1.6
+set frozen_core {barcoo_rsd {2681 336} barcoo_rsd_x2 {2894 362}}
+set utilization_limit 0.60
 set core_margin 2.16
 set macro_halo 2.16
 set region_utilization 0.54
 set placer_pin_area 0.033
 set region_limit 0.75
+
+# Longest side of an engine's region over its shortest. With one engine the
+# region is sized twice as tall as it is wide, and the logic columns are then
+# narrowed to fit the core (28.0 x 67.0 um in release 1.1); the two engines of
+# the derivative share the band's height, each nearly square.
+set engine_aspect_limit [dict get {barcoo_rsd 2.5 barcoo_rsd_x2 1.25} $level]
 
 # Least share of each unit's cell area inside its band, the specification's
 # limit for the placed design

@@ -66,13 +66,24 @@ if {$free_units ne ""} {
   flow_fail "units in no band: $free_units"
 }
 
-# Size the core from the scan netlist at 54% utilization, 1.6:1 with the
-# long side west to east, on whole rows and sites
+# Take the level's frozen core, on whole rows and sites, and print beside
+# it the outline that the scan netlist of the day would size: 54%
+# utilization, 1.6:1 with the long side west to east
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
 set row_height 0.27
 set site_width 0.054
-set core_height [expr {round(sqrt($core_area / $aspect_ratio) / $row_height) * $row_height}]
-set core_width [expr {round($core_area / $core_height / $site_width) * $site_width}]
+set sized_height [expr {round(sqrt($core_area / $aspect_ratio) / $row_height) * $row_height}]
+set sized_width [expr {round($core_area / $sized_height / $site_width) * $site_width}]
+lassign [dict get $frozen_core $level] core_sites core_rows
+set core_height [expr {$core_rows * $row_height}]
+set core_width [expr {$core_sites * $site_width}]
+set core_utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "Level %s: frozen core %.3f x %.3f um, %.1f%% utilized; at %.0f%% the netlist would size %.3f x %.3f um" \
+  $level $core_width $core_height [expr {100 * $core_utilization}] [expr {100 * $utilization}] $sized_width $sized_height]
+if {$core_utilization > $utilization_limit} {
+  flow_fail [format "the scan netlist fills %.1f%% of the frozen core, above %.0f%%" \
+    [expr {100 * $core_utilization}] [expr {100 * $utilization_limit}]]
+}
 set x0 $core_margin
 set y0 $core_margin
 set x1 [expr {$x0 + $core_width}]

@@ -18,7 +18,19 @@ for file in "$source" "$bench" "${memories[@]}"; do
   fi
 done
 
-label=$(basename "$source" .v)
+# Take the engine count of the level's design file (design.json unless
+# DESIGN_FILE names another), or of NUM_ENGINES where it is set
+design_file=${DESIGN_FILE:-design.json}
+engines=${NUM_ENGINES:-$(python3 -c "import json;print(json.load(open('$design_file'))['defines']['BARCOO_NUM_ENGINES'])")}
+if [ "$engines" != 1 ] && [ "$engines" != 2 ]; then
+  echo "FAIL: engine count '$engines' is neither 1 nor 2"
+  echo "0 passed, 1 failed"
+  exit 1
+fi
+
+# A folder of its own for each source and engine count, so that the levels
+# can run side by side
+label=$(basename "$(dirname "$source")")_$(basename "$source" .v)_e$engines
 work=build/checks/fourstate/$label
 rm -rf "$work"
 mkdir -p "$work"
@@ -54,13 +66,6 @@ else
   done
 fi
 
-# Take the engine count of design.json, or of NUM_ENGINES where it is set
-engines=${NUM_ENGINES:-$(python3 -c 'import json;print(json.load(open("design.json"))["defines"]["BARCOO_NUM_ENGINES"])')}
-if [ "$engines" != 1 ] && [ "$engines" != 2 ]; then
-  echo "FAIL: engine count '$engines' is neither 1 nor 2"
-  echo "0 passed, 1 failed"
-  exit 1
-fi
 echo "fourstate: $engines engines"
 
 # Compile with Icarus
