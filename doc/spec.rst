@@ -284,8 +284,8 @@ database one engine now places 43,613 cells and two engines 53,095, taps
 apart (run 033), 3,387 under and 6,095 over the estimate, so one engine
 stays nearer. The planned size of the block is therefore about 45,500
 placed cells, of which about 2,000 are tap cells. The two-engine setting
-remains the faster variant. It is built and tested in CI, and run 033 took
-it through the flow to a final database, but it is not signed off.
+is the faster variant, and it is built and signed off as a second hard
+macro, ``barcoo_rsd_x2`` (see Full-rate derivative).
 
 Units and pipeline
 ------------------
@@ -569,10 +569,12 @@ Floorplan
 ---------
 
 The block is a rectangle of 1.6:1 with its long side from west to east. Its
-core is sized from the scan-inserted netlist at 54% utilization, counting
-standard cells and macros: 5,834 um2 of cells and 1,258 um2 of macros give a
+core was sized from the scan-inserted netlist at 54% utilization, counting
+standard cells and macros: 5,834 um2 of cells and 1,258 um2 of macros gave a
 core of 144.8 x 90.7 um and a die of 149.1 x 95.0 um (release 1.1; release
-1.0 had 159.5 x 101.3 um). The data flow runs
+1.0 had 159.5 x 101.3 um). That core is now frozen in whole sites and rows,
+so a later synthesis moves the utilization and not the die. The flow stops
+if the scan netlist fills more than 60% of the frozen core. The data flow runs
 from west to east, and the units lie in bands in that order. Each band is
 sized from its units' area, and the logic bands are then scaled together to
 fill the width that the SRAM bands leave. A cell's area counts here as at
@@ -582,23 +584,38 @@ many pins as if it were larger.
 .. list-table::
    :header-rows: 1
 
-   * - Band, from west
+   * - Band
+     - ``barcoo_rsd``
+     - ``barcoo_rsd_x2``
      - Units
-   * - 0 to 25%
+   * - west
+     - 0 to 14%
+     - 0 to 14%
      - input stage, syndromes, updater, tracker and its queue, stacked from
        north to south next to the ``in_*`` pins
-   * - 25 to 43%
-     - the engine, in a region at most twice as tall as it is wide at mid
-       height, because its broadcast loop reaches every processing element
-   * - 43 to 52%
+   * - engine
+     - 14 to 33%
+     - 14 to 40%
+     - the engines, each in a region of its own at mid height, because its
+       broadcast loop reaches every processing element: with one engine a
+       region at most twice as tall as it is wide before the columns are
+       scaled, with two engines engine 0 north and engine 1 south, each
+       nearly square
+   * - store
+     - 33 to 44%
+     - 40 to 50%
      - the three 32x46 store SRAMs stacked at mid height, pins facing east,
        with the store logic beside them, and the register block at the south
        edge under the AXI pins
-   * - 52 to 85%
+   * - Chien
+     - 44 to 82%
+     - 50 to 84%
      - the eight Chien counters in two columns of four, and between them a
        spine with the 256x32 delay buffer against the north edge and the
        delay-buffer logic, winner select and sequencer under it
-   * - 85 to 100%
+   * - east
+     - 82 to 100%
+     - 84 to 100%
      - the 256x64 delay buffer in the north-east corner, Forney under it,
        and the output stage along the ``out_*`` pins
 
@@ -684,3 +701,30 @@ the same schedule, and the tracker synthesizes to 939 cells. The same change
 counts stray beats from the input stage's port registers, because the worst
 setup path of run 027 ran from ``in_valid`` straight into the DROPPED
 counter across the engine band (run 030).
+
+Full-rate derivative
+--------------------
+
+``barcoo_rsd_x2`` is the same RTL built with two engines, from its own
+design file (``designs/barcoo_rsd_x2.json``) with ``make ... DESIGN=barcoo_rsd_x2``.
+Its top module is ``barcoo_rsd``, so its views come under that cell name,
+and a chip places one level or the other. It takes one codeword every 64
+cycles (35.9 Gb/s) at a constant latency of 224 cycles, against 128 cycles
+and 280 cycles with one engine.
+
+Its core is frozen at the 54% outline of the two-engine scan netlist of
+45069ac: 6,991 um2 of cells and 1,258 um2 of macros gave a core of
+156.276 x 97.740 um from (2.16, 2.16) and a die of 160.596 x 102.060 um
+(16,390 um2). The bands follow the same rules as the released block's, in
+the table under Floorplan. The two engines share the engine band's height,
+engine 0 north (41.3 x 48.3 um) and engine 1 south (41.3 x 49.4 um), and
+both write the candidate store in the band to their east.
+
+The first placement of the derivative placed 50,565 standard cells, taps
+apart, and 2,257 tap cells (run 034). Clock tree and hold repair added
+about 5% to the released block after placement (41,228 to 43,613 cells,
+run 033), so the planned size of the derivative is about 55,500 placed
+cells, of which about 2,260 are tap cells. The requirements' estimate of
+about 47,000 placed cells chose the released block's engine count, and it
+does not bind the derivative.
+
