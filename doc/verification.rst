@@ -267,7 +267,10 @@ run the other one).
        are held and core resets in mid-step; golden vectors from
        ``golden.py``
    * - ``tests/unit/back``: Chien, winner, Forney, register block, sequencer
-     - root counts and metrics, the winner, corrected symbols, the AXI
+     - root counts and metrics in the publication cycle, and that none of
+       the five published results moves at any other cycle, with spare
+       shadow loads of unrelated locators while a pass runs; the winner,
+       corrected symbols, the AXI
        register map with DROPPED against clears and reads one edge either
        side of a stray beat, and every step strobe of the sequencer at its
        Timeline offset with its tag and at no other cycle
@@ -282,8 +285,9 @@ Surviving mutants
 -----------------
 
 The sign-off command's mutant check draws 30 mutants over all modules and 20
-in control logic from the RTL of the setting that design.json gives, so each
-setting has a draw of its own.
+in control logic from the RTL of the setting that the level's design file
+gives, so each setting has a draw of its own. The rows below are the
+top-level bench's outcomes. ``barcoo_rsd_x2`` has the two-engine draw.
 
 .. list-table::
    :header-rows: 1
@@ -292,8 +296,12 @@ setting has a draw of its own.
      - All modules
      - Control logic
      - Coverage, lines and branches
-   * - two engines
+   * - two engines, release 1.0 draw
      - 28 of 30
+     - 18 of 20
+     - 100%, 100%
+   * - two engines, ``barcoo_rsd_x2`` (release 1.2)
+     - 29 of 30
      - 18 of 20
      - 100%, 100%
    * - one engine, release 1.0
@@ -359,19 +367,37 @@ in which the RTL's hierarchy no longer exists.
        overwrites the entry of a codeword in flight.
    * - ``u_chien7``: ``count_last`` stuck at 1
      - both
-     - Survives. The published root count then follows the running total in
-       every cycle. Winner select reads it only in its start cycle, when it
-       still holds the final count, and it changes only after the next pass
-       has begun.
+     - Caught by the Chien unit bench, which fails in cycle 4 because the
+       root count, changed count and metric move before the first
+       publication (``FAIL hold cycle 4``), and at the first publication
+       after it. In the top-level bench it survives. The published root
+       count then follows the running total in every cycle. Winner select
+       reads it only in its start cycle, when it still holds the final
+       count, and it changes only after the next pass has begun.
    * - ``u_chien3``: ``last_beat`` stuck at 1 where it sets ``count_last``
      - one engine
-     - Survives. ``count_last`` is then high in every cycle, so the root
-       count, changed count, metric, degree and length are all published in
-       every cycle. Winner select reads them only in its start cycle, when
-       they still hold the final values.
+     - Caught by the Chien unit bench in cycle 5, in the same way. In the
+       top-level bench it survives. ``count_last`` is then high in every
+       cycle, so the root count, changed count, metric, degree and length
+       are all published in every cycle. Winner select reads them only in
+       its start cycle, when they still hold the final values.
    * - ``u_chien3``: ``last_beat`` inverted for the pass degree
      - both
-     - Survives. The degree copy then loads in every cycle but the last beat
-       of a pass. Pass starts are at least the minimum spacing apart, so the
-       pass degree is the same in the cycle before the last beat, and the
-       published degree does not change.
+     - Survives, and no stimulus at the unit's ports can show it. The
+       degree and length copies then load at the edge before the last beat
+       instead of the edge after it. ``last_beat`` means that the beat index
+       is 63, so neither ``pass_start`` nor reset was high in the cycle
+       before (either would have set the index to 0), and the pass degree
+       and length hold the same value in both cycles. The published degree
+       and length load one cycle later still, from the same copies. The
+       Chien unit bench, with its spare shadow loads during a pass, passes
+       on this mutant, and a SymbiYosys proof on scratch copies of the
+       mutant and the RTL (the gated shadow clock replaced by an enable
+       flop in both, every input free after reset) found the published
+       degree and length equal in every cycle. The same proof fails on the
+       stuck ``last_beat`` mutant. The proof is not one of the project's
+       checks.
+
+The Chien unit bench already failed on the first two mutants with its
+value check in every cycle from the publication to the next one. Its hold
+check now names the cycle and the fields that moved.

@@ -4,6 +4,8 @@ module tb_chien;
 
   localparam int MAX_CASES = 1024;
   localparam int LATENCY = 66;
+  localparam int RESET_CYCLES = 3;
+  localparam int MAX_CYCLES = MAX_CASES * 70 + 128;
 
   logic        clk;
   logic        rst_n;
@@ -47,6 +49,8 @@ module tb_chien;
   int          load_cycle [MAX_CASES];
   bit          case_bad [MAX_CASES];
   bit          case_seen [MAX_CASES];
+  bit          spare_load [MAX_CYCLES];
+  logic [39:0] previous;
 
   int cases;
   int cycle;
@@ -56,6 +60,10 @@ module tb_chien;
   int result_case;
   int passed;
   int failed;
+  int spare_planned;
+  int spare_loads;
+  int hold_faults;
+  int early_faults;
 
   initial begin
     clk = 1'b0;
@@ -66,6 +74,8 @@ module tb_chien;
   initial begin
     string folder;
     int gap;
+    int first;
+    int last;
     if (!$value$plusargs("cases=%d", cases))
       cases = 200;
     if (!$value$plusargs("folder=%s", folder))
@@ -88,7 +98,25 @@ module tb_chien;
       else
         load_cycle[k] = pass_cycle[k-1] + $urandom_range(1, 63 + gap);
     end
-    $display("chien: %0d cases, last pass at cycle %0d", cases, pass_cycle[cases-1]);
+
+    // Rewrite the shadow with unrelated locators between the previous pass
+    // start and the real load. The degree source then changes while a pass
+    // runs, and only its value at the pass start may reach the results.
+    for (int k = 0; k <= cases; k++) begin
+      first = (k == 0) ? RESET_CYCLES + 1 : pass_cycle[k-1];
+      last = (k < cases) ? load_cycle[k] - 1 : pass_cycle[cases-1] + LATENCY;
+      if (last < first)
+        continue;
+      if ($urandom_range(0, 1) == 1)
+        spare_load[first] = 1'b1;
+      repeat ($urandom_range(0, 2))
+        spare_load[$urandom_range(first, last)] = 1'b1;
+    end
+    spare_planned = 0;
+    foreach (spare_load[c])
+      spare_planned += spare_load[c];
+    $display("chien: %0d cases, last pass at cycle %0d, %0d spare shadow loads planned", cases,
+             pass_cycle[cases-1], spare_planned);
   end
 
   // Drive and check one cycle per edge
@@ -101,6 +129,9 @@ module tb_chien;
     result_case = -1;
     passed = 0;
     failed = 0;
+    spare_loads = 0;
+    hold_faults = 0;
+    early_faults = 0;
     shadow_load = 1'b0;
     pass_start = 1'b0;
     beat_active = 1'b0;
@@ -123,7 +154,7 @@ module tb_chien;
 
   task automatic drive(input int now);
     int m;
-    rst_n = (now >= 3);
+    rst_n = (now >= RESET_CYCLES);
     shadow_load = 1'b0;
     pass_start = 1'b0;
     beat_active = 1'b0;
@@ -138,6 +169,10 @@ module tb_chien;
       shadow_lambda = poly_mem[next_load][71:0];
       shadow_length = poly_mem[next_load][76:72];
       next_load++;
+    end else if (spare_load[now]) begin
+      shadow_load = 1'b1;
+      shadow_lambda = spare_locator();
+      spare_loads++;
     end
 
     if (next_pass < cases && now == pass_cycle[next_pass]) begin
@@ -158,24 +193,82 @@ module tb_chien;
     end
   endtask
 
-  // Results of pass k are expected from cycle P+66 up to the next result
+  // Pick a locator of random degree for a spare shadow load
+  function automatic logic [71:0] spare_locator();
+    logic [71:0] locator;
+    int top;
+    locator = 72'({$urandom, $urandom, $urandom});
+    top = $urandom_range(0, 8);
+    for (int n = 0; n < 9; n++) begin
+      if (n > top)
+        locator[8*n +: 8] = 8'd0;
+    end
+    if (locator[8*top +: 8] == 8'd0)
+      locator[8*top +: 8] = 8'd1;
+    return locator;
+  endfunction
+
+  // Name the result fields that differ
+  function automatic string field_names(input logic [39:0] a, input logic [39:0] b);
+    string names;
+    names = "";
+    if (a[7:0] !== b[7:0])
+      names = {names, " root_count"};
+    if (a[15:8] !== b[15:8])
+      names = {names, " changed_count"};
+    if (a[27:16] !== b[27:16])
+      names = {names, " metric"};
+    if (a[31:28] !== b[31:28])
+      names = {names, " degree"};
+    if (a[36:32] !== b[36:32])
+      names = {names, " length"};
+    return names;
+  endfunction
+
+  // Results of pass k are published in cycle P+66 and held up to the next
+  // publication
   task automatic check_outputs(input int seen);
     logic [39:0] got;
-    if (result_case + 1 < cases && seen == pass_cycle[result_case+1] + LATENCY)
+    bit          publishing;
+    got = {3'b000, length, degree, metric, changed_count, root_count};
+    publishing = result_case + 1 < cases && seen == pass_cycle[result_case+1] + LATENCY;
+    if (publishing)
       result_case++;
+
+    // Check that no output moves outside a publication cycle
+    if (seen > RESET_CYCLES && !publishing && got !== previous)
+      report_hold(seen, got);
+    previous = got;
+
+    // Compare with the expected results of the last publication
     if (result_case < 0)
       return;
-    got = {3'b000, length, degree, metric, changed_count, root_count};
     if (got !== expect_mem[result_case]) begin
       if (!case_bad[result_case])
-        $display("FAIL case %0d cycle %0d: got %h expected %h", result_case, seen, got,
-                 expect_mem[result_case]);
+        $display("FAIL case %0d cycle %0d:%s got %h expected %h", result_case, seen,
+                 field_names(got, expect_mem[result_case]), got, expect_mem[result_case]);
       case_bad[result_case] = 1'b1;
     end
     if (!case_seen[result_case]) begin
       case_seen[result_case] = 1'b1;
       if (result_case % 50 == 0)
         $display("chien: checking case %0d at cycle %0d", result_case, seen);
+    end
+  endtask
+
+  // Report an output that moved between publications
+  task automatic report_hold(input int seen, input logic [39:0] got);
+    hold_faults++;
+    if (result_case < 0) begin
+      if (early_faults == 0)
+        $display("FAIL hold cycle %0d:%s changed before the first publication", seen,
+                 field_names(got, previous));
+      early_faults++;
+    end else begin
+      if (!case_bad[result_case])
+        $display("FAIL hold case %0d cycle %0d:%s changed, published at cycle %0d", result_case,
+                 seen, field_names(got, previous), pass_cycle[result_case] + LATENCY);
+      case_bad[result_case] = 1'b1;
     end
   endtask
 
@@ -186,6 +279,10 @@ module tb_chien;
       else
         passed++;
     end
+    if (early_faults > 0)
+      failed++;
+    $display("chien: %0d spare shadow loads, %0d cycles with an output changed outside a publication",
+             spare_loads, hold_faults);
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   endtask
