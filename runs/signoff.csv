@@ -18,3 +18,19 @@ barcoo_rsd,setup_slack_ns,0.023643
 barcoo_rsd,synth_cells,40233
 barcoo_rsd,timed_endpoints,20302
 barcoo_rsd,wire_length_um,233750
+barcoo_rsd_x2,bench_cycles_per_codeword,64
+barcoo_rsd_x2,bench_engines,2
+barcoo_rsd_x2,bench_latency_cycles,224
+barcoo_rsd_x2,cell_area_um2,7473.52
+barcoo_rsd_x2,core_area_um2,15274.4
+barcoo_rsd_x2,die_area_um2,16390.4
+barcoo_rsd_x2,excepted_endpoints,0
+barcoo_rsd_x2,exceptions,2
+barcoo_rsd_x2,hold_slack_ns,0.00961
+barcoo_rsd_x2,latency_spread_cycles,0
+barcoo_rsd_x2,period_ns,0.889
+barcoo_rsd_x2,power_mw,42.6972
+barcoo_rsd_x2,setup_slack_ns,0.032246
+barcoo_rsd_x2,synth_cells,49540
+barcoo_rsd_x2,timed_endpoints,22632
+barcoo_rsd_x2,wire_length_um,299566
