@@ -12,8 +12,10 @@ scan pins on the north edge, with ``clk`` at its centre. Place the block so
 that its west edge faces the symbol demapper, which the input timing assumes
 to abut it.
 
-These notes describe release 1.1, which places 43,613 standard cells (45,596
-with taps) on a die of 149.1 x 95.0 um. Release 1.0 had the same ports,
+These notes describe ``barcoo_rsd`` of release 1.2, which is release 1.1's
+block rebuilt byte for byte: 43,613 standard cells (45,596 with taps) on a
+die of 149.1 x 95.0 um. The full-rate derivative ``barcoo_rsd_x2`` has its
+own section below. Release 1.0 had the same ports,
 register map, schedule and latency on a die of 159.5 x 101.3 um, so a chip
 floorplan made for 1.0 takes 1.1 with room to spare, but its views must be
 replaced.
@@ -194,8 +196,10 @@ Hand-off views
 
 ``make views`` writes the views below under ``build/barcoo_rsd/views`` from
 the block's final database, and ``scripts/check_views.sh`` checks them.
-``make views_commit`` copies the abstract and both timing models into
-``views/``, where they are committed, and the sign-off command's rebuilt
+``make views DESIGN=barcoo_rsd_x2`` does the same for the derivative under
+``build/barcoo_rsd_x2/views``, with the same file names. ``make
+views_commit`` copies the abstract and both timing models into ``views/``
+under the level's name, where they are committed, and the sign-off command's rebuilt
 check holds the committed copies equal to the ones that it builds. The same
 database gives byte-identical abstract and models.
 
@@ -247,6 +251,101 @@ Both SDC files source ``sdc.tcl`` of the sign-off installation, which
 defines ``at_mean_arrival``. To read them elsewhere, define that command
 with the same meaning.
 
+Full-rate derivative
+--------------------
+
+``barcoo_rsd_x2`` is the same RTL built with two key-equation engines. It
+has the same ports, pin edges, register map, clocks, resets, scan chains and
+port budgets as ``barcoo_rsd``, and everything above applies to it, with
+these differences. It accepts one codeword every 64 cycles (35.9 Gb/s), so
+four instances serve one OTU4 line, and each codeword leaves a constant 224
+cycles after its first symbol came in. STATUS bits 9 to 8 read 2.
+
+Its top cell is also ``barcoo_rsd``: the abstract, both timing models and
+the GDS name the cell ``barcoo_rsd`` and the libraries ``barcoo_rsd_ss`` and
+``barcoo_rsd_ff``, as for the released block. The files are named after the
+level (``views/barcoo_rsd_x2.lef``, ``views/barcoo_rsd_x2_SS.lib`` and
+``views/barcoo_rsd_x2_FF.lib``, and ``build/barcoo_rsd_x2/views`` for the
+rest), so a chip places one level or the other, never both. The abstract is
+160.596 x 102.060 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``barcoo_rsd``
+     - ``barcoo_rsd_x2``
+   * - ``clk`` insertion delay at SS (model)
+     - 166.0 to 236.8 ps
+     - 170.0 to 250.8 ps
+   * - worst ``in_*`` setup arc at SS, budget 534 ps
+     - -62.9 ps
+     - -65.6 ps
+   * - worst ``out_*`` clock-to-output at SS and 8 fF, budget 444 ps
+     - 336.5 ps
+     - 346.6 ps
+   * - hold at FF inside the block, both modes
+     - 9.2 ps
+     - 9.6 ps
+   * - static drop, worse rail
+     - 1.98%
+     - 1.82% (12.8 mV)
+   * - power at the workload (typical corner)
+     - 36.0 mW
+     - 42.7 mW
+   * - of which the five SRAMs (estimate)
+     - 15.9 mW
+     - 15.9 mW
+   * - leakage at the typical corner
+     - 0.79 mW
+     - 0.82 mW
+
+If your chip holds the whole path from bump to cell to 3% per rail, the
+derivative leaves its grid 1.18% (8.2 mV) down to the block's pins.
+
+One OTU4 line
+~~~~~~~~~~~~~
+
+A line needs eight ``barcoo_rsd`` or four ``barcoo_rsd_x2``, and either set
+decodes up to 143 Gb/s. Each level's figures come from its own sign-off run
+at release 1.2 (run 035). Power is that of each instance in the testbench's
+sustained run, 300 codewords at the level's full rate, so the set's power
+is an upper bound for a line that keeps it busy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Eight ``barcoo_rsd``
+     - Four ``barcoo_rsd_x2``
+   * - placed standard cells, taps apart
+     - 348,904
+     - 212,380
+   * - placed standard cells with taps
+     - 364,768
+     - 221,408
+   * - macro area (die outlines)
+     - 113,359 um2
+     - 65,562 um2
+   * - SRAM macros
+     - 40
+     - 20
+   * - power at the workload, all instances busy
+     - 288.0 mW
+     - 170.8 mW
+   * - energy a codeword
+     - 4.14 nJ
+     - 2.47 nJ
+   * - leakage at the typical corner
+     - 6.3 mW
+     - 3.3 mW
+
+Four derivatives take 39% fewer cells and 42% less macro area than eight
+released blocks, and about 40% less energy a codeword, because the syndrome,
+Chien, Forney and store logic and the five SRAMs are shared by twice the
+throughput. The released block suits a chip that needs less than a line, in
+steps of 17.9 Gb/s.
+
 What is not signed off
 ----------------------
 
@@ -259,6 +358,10 @@ The sign-off command judges the block alone. These are outside it:
 - the 20 ps between the two clock pins, which only the chip can check;
 - dynamic IR drop, and the static drop of the chip's own grid;
 - the SRAMs' timing and power, which rest on a typical-only model;
-- scan capture, which is timed as functional mode, and test coverage.
+- scan capture, which is timed as functional mode, and test coverage;
+- for ``barcoo_rsd_x2``, a four-state simulation of its netlist without
+  unknowns: the project's own run fails from the cell models' pessimism in
+  one Chien counter (see the verification notes), while the gate
+  simulation from random power-up states passes.
 
 The release run leaves no item open.

@@ -728,3 +728,11 @@ cells, of which about 2,260 are tap cells. The requirements' estimate of
 about 47,000 placed cells chose the released block's engine count, and it
 does not bind the derivative.
 
+One OTU4 line takes eight ``barcoo_rsd`` or four ``barcoo_rsd_x2``, each
+set decoding up to 143 Gb/s. From each level's sign-off run of release 1.2
+(run 035), the four derivatives place 212,380 standard cells without taps
+against 348,904, take 65,562 um2 of macro area against 113,359 um2 and 20
+SRAMs against 40, and draw 170.8 mW against 288.0 mW with every instance
+busy in the sustained run, 2.47 nJ against 4.14 nJ a codeword. The
+integration notes give the comparison in full.
+

@@ -231,6 +231,23 @@ rising edge of its clock. A pulse that crosses no rising edge therefore changes 
 the RTL or in a netlist. The run fails when a gate's clock is inverted, which
 the functional runs can't show in a simulation without delays.
 
+Four-state runs
+---------------
+
+``scripts/fourstate/fourstate.sh`` runs a short Icarus bench on the RTL or
+on a netlist with every register and memory starting unknown, and fails
+when a control output, or an SRAM's enable, write enable or address, is
+unknown after reset. It passes on the RTL at both engine counts and on
+``barcoo_rsd``'s synthesized and final netlists. On ``barcoo_rsd_x2``'s
+netlists it fails: ``out_winner``, ``out_corrections`` and ``out_data`` are
+unknown for the first two codewords. The cause is the cell models'
+pessimism in ``u_chien6``, where synthesis built the load multiplexer of
+one working-coefficient bit so that, at a pass start, it reduces to
+``t & ~t`` for the unreset step value ``t``. Run 034 gives the cells. The
+sign-off command's gate simulation from random and all-ones starts and its
+equivalence check pass on the same netlists, but the four-state check is
+kept unchanged and counts as a miss of the derivative.
+
 Changing the bench
 ------------------
 

@@ -274,6 +274,22 @@ judged markers.
      - 0
      - 0
      - 7,530
+   * - :doc:`034_derivative`
+     - ``barcoo_rsd_x2``, sign-off (all but record and rebuilt)
+     - 32.2
+     - 0
+     - 9.6
+     - 0
+     - 0
+     - 8,731
+   * - :doc:`035_release_1_2`
+     - release 1.2, both levels (SIGNOFF PASS, release bars)
+     - 23.6, 32.2
+     - 0
+     - 9.2, 9.6
+     - 0
+     - 0
+     - 7,530, 8,731
 
 Runs 003 to 008 timed a netlist in which ABC had lost inversions, as run 010
 found. Their figures describe that netlist, not the RTL, and run 011 repeats
@@ -287,4 +303,6 @@ a constraint that matches nothing.
 
 ``runs/signoff.csv`` is generated: ``signoff run signoff/barcoo_rsd.toml
 --record`` wrote it from the layout of run 019, and the sign-off check
-``record`` compares each later run's main figures with it.
+``record`` compares each later run's main figures with it. The rows of
+``barcoo_rsd`` come from run 032, and those of ``barcoo_rsd_x2`` from run
+034 (``signoff run signoff/barcoo_rsd_x2.toml --record``).

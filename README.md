@@ -1,136 +1,161 @@
 # Barcoo-RSD
 
 Barcoo-RSD is a soft-decision Reed-Solomon decoder for the G.709
-RS(255,239) code: a low-complexity Chase decoder with eight test vectors, one
-RiBM key-equation engine and eight Chien root counters. It is built as one
-flat ASAP7 hard macro, `barcoo_rsd`, with five SRAM macros, for 1.125 GHz at
-the SS corner. Each instance takes four symbols a cycle from the symbol
-demapper, accepts one codeword every 128 cycles (17.9 Gb/s, so eight
-instances serve one OTU4 line) and returns it 280 cycles after its first
-symbol.
+RS(255,239) code: a low-complexity Chase decoder with eight test vectors,
+RiBM key-equation engines and eight Chien root counters. It is built as a
+flat ASAP7 hard macro with five SRAM macros, for 1.125 GHz at the SS corner,
+in two levels from one RTL:
 
-![Routed barcoo_rsd](doc/images/barcoo_rsd_routed.png)
+| Level | Engines | Codeword every | Throughput | Latency | Instances for one OTU4 line |
+|---|---|---|---|---|---|
+| `barcoo_rsd` | 1 | 128 cycles | 17.9 Gb/s | 280 cycles | 8 |
+| `barcoo_rsd_x2` | 2 | 64 cycles | 35.9 Gb/s | 224 cycles | 4 |
 
-The picture shows the routed block of release 1.1 (drawn from run 032,
-whose databases run 033 rebuilt byte for byte): a 149.1 x 95.0
-um die with the three 32x46 store SRAMs at 37% of the width, the 256x32 delay
-buffer in the Chien band and the 256x64 delay buffer in the north-east
-corner, and signal wires on M2 to M7. Fill and the supply mesh are hidden.
-`doc/images/barcoo_rsd_units.png` shows the placed units in colours.
+Both take four symbols a cycle from the symbol demapper and have the same
+ports, register map and pin edges. Their top cell is `barcoo_rsd`, so a
+chip places one level or the other.
 
-**Release 1.1 is commit 5cff829, and the block is signed off.** Run 033 is
-`make signoff` in a clean clone of 5cff829 with an empty build folder and
-the locked limits and bench beside it: the flow rebuilt the block from RTL
-to GDS, built the hand-off views, and the sign-off command passed with the
-lock, the recorded figures and the committed views compared
-(`SIGNOFF PASS barcoo_rsd: 30 passed`), followed by the project's own checks
-(`11 passed, 0 failed`). `signoff run signoff/barcoo_rsd.toml --release` on
-the same build then passed with nothing open (`runs/033_release_1_1.rst`).
-Release 1.0 is commit ce6b975 (run 028).
+![Routed barcoo_rsd_x2](doc/images/barcoo_rsd_x2_routed.png)
+
+The picture shows the routed `barcoo_rsd_x2` of release 1.2 (drawn from run
+034, whose databases run 035 rebuilt): a 160.6 x 102.1 um die with the two
+engines north and south in the second band, the three 32x46 store SRAMs at
+42% of the width, the 256x32 delay buffer in the Chien band and the 256x64
+delay buffer in the north-east corner, and signal wires on M2 to M7. Fill
+and the supply mesh are hidden. `doc/images/barcoo_rsd_routed.png` shows
+`barcoo_rsd`, and `doc/images/*_units.png` the placed units of each level
+in colours.
+
+**Release 1.2 is commit ef369a0.** Run 035 is `make signoff` and `make
+signoff DESIGN=barcoo_rsd_x2` side by side in one clean clone of ef369a0
+with an empty build folder and the locked limits and bench beside it,
+followed by `signoff run signoff/LEVEL.toml --release` for each level on
+that build (`runs/035_release_1_2.rst`). Both levels rebuilt the
+databases of their earlier runs byte for byte (`barcoo_rsd` those of
+release 1.1, run 033). `barcoo_rsd` is signed off: `SIGNOFF PASS
+barcoo_rsd: 30 passed`, every own check passed (11 of 11), and the release
+run passed with nothing open. `barcoo_rsd_x2` passed the sign-off command
+(`SIGNOFF PASS barcoo_rsd_x2: 30 passed`) and its release run with nothing
+open, and ten of its eleven own checks: the four-state run on its netlist
+fails (see Open), so `make signoff DESIGN=barcoo_rsd_x2` ends with
+`10 passed, 1 failed`.
 
 ## Targets and results
 
-Release 1.1 figures come from run 033 at 5cff829, whose layout is byte for
-byte that of run 032, from which `runs/signoff.csv` was recorded. Release
-1.0 figures come from run 028 at ce6b975.
+`barcoo_rsd` figures come from run 033 at 5cff829, whose databases run 035
+rebuilt byte for byte. `barcoo_rsd_x2` figures come from run 034, whose
+layout run 035 rebuilt, and `runs/signoff.csv` holds both levels' recorded
+figures.
 
-| Target | Specification | Release 1.0 | Release 1.1 | Source |
+| Target | Specification | `barcoo_rsd` | `barcoo_rsd_x2` | Source |
 |---|---|---|---|---|
-| Engines | 1 or 2, the count nearest the size estimate | 1 | 1 (`FIGURE engines 1`, read from STATUS over AXI) | bench, runs 021 and 031 for the choice |
-| Throughput | one codeword per 128 cycles with one engine | 128 cycles | 128 cycles in the sustained run | `bench_cycles_per_codeword` |
-| Latency | constant, at most 304 cycles with one engine | 280 cycles, spread 0 | 280 cycles for every codeword of every run, spread 0 | `bench_latency_cycles`, `scripts/check_latency.tcl` |
-| Core clock, 889 ps at SS, 5% OCV, 27 ps uncertainty | setup slack >= 0 | +21.5 ps (func), `in_valid` to DROPPED | +23.6 ps (func), `rst_n` to the tracker queue; +2339.9 ps (shift at 200 MHz) | extracted, both modes |
-| Hold at FF, 8 ps uncertainty | slack >= 0, handed off with at least +6 ps | +4.3 ps | +9.2 ps (func and shift) | extracted |
-| Placed cells, taps apart | at most the requirements' estimate of about 47,000 | 51,304 | 43,613 (45,596 with the 1,983 taps), 40,233 after synthesis | `scripts/check_cells.tcl`, check `placement` |
-| Outline and utilization | 1.6:1, 54% at the floorplan | 159.5 x 101.3 um (16,151 um2) | 149.1 x 95.0 um (14,170 um2), core 144.8 x 90.7 um, 54% at the floorplan, 57.8% after routing | check `placement`, `scripts/check_floorplan.tcl` |
-| Static IR drop | at most 3% per rail | 1.92% (VSS) | 1.98% (13.8 mV) on VDD, 1.94% (13.6 mV) on VSS, with the kit's SRAM Liberty power of about 3.2 mW per SRAM | check `ir`, fed at the M9 pins |
-| Power at the workload | reported | 38.5 mW | 36.0 mW, 15.9 mW of it in the SRAMs (estimates) | check `power` |
-| Leakage at TT | reported | 0.80 mW | 0.79 mW | check `power` |
-| Wire | reported | 290,217 um | 233,750 um | check `routing` |
-| Clock tree | built, skew and port registers near the mean | 35.0 ps skew | 24.8 ps skew at SS, 222.9 ps mean insertion over 4,824 registers | check `clocks`, `make clock_report` |
-| Slew and capacitance | within the Liberty limits | none over | no pin over either limit at any corner | check `electrical` |
-| Routing and DRC | clean | 0 markers | no overflow, 0 router markers, 0 judged DRC markers | check `drc` |
-| Scan | 12 chains, lockup latch between the clock trees | passes | 12 chains, one lockup latch; the shift through every chain of the final netlist passes | `make scan_shift` |
-| SLVT share | at most 25% of cells | 18.2% | 20.2% of 43,613 cells | `scripts/check_slvt.tcl` |
-| Floorplan | bands from west to east in data-flow order, regions under 75% | passes | every unit at least 91% inside its band, centres in band order, regions 35 to 71% placed | `scripts/check_floorplan.tcl` |
-| Port registers | `in_*` end in the west band, `out_*` start in the east band, `axi_*` in the register block | `in_valid`, `in_start` reach the register block | every `in_*` pin ends in `u_input`, every `out_*` pin starts in `u_output`, every `axi_*` pin in `u_regs` | `scripts/check_port_registers.tcl` |
-| Flat timing across a hierarchy | applies to a block with hardened children | not applicable | not applicable: `barcoo_rsd` is one flat level | |
-| Four-state simulation | no unknown control output after reset | passes | passes on the RTL and on the final netlist | `scripts/fourstate/fourstate.sh` |
+| Engines | 1 or 2 from one RTL, the released block the count nearest the size estimate | 1 (`FIGURE engines 1`, read from STATUS over AXI) | 2 | bench, runs 021 and 031 for the choice |
+| Throughput | one codeword per 128 cycles with one engine, per 64 with two | 128 cycles | 64 cycles | `bench_cycles_per_codeword` in the sustained run |
+| Latency | constant, at most 304 cycles with one engine and 240 with two | 280 cycles, spread 0 | 224 cycles, spread 0 | `bench_latency_cycles`, `scripts/check_latency.tcl` on every codeword of every run |
+| Core clock, 889 ps at SS, 5% OCV, 27 ps uncertainty | setup slack >= 0 | +23.6 ps (func), `rst_n` to the tracker queue; +2339.9 ps (shift at 200 MHz) | +32.2 ps (func); +2349.0 ps (shift) | extracted, both modes |
+| Hold at FF, 8 ps uncertainty | slack >= 0, handed off with at least +6 ps | +9.2 ps (func and shift) | +9.6 ps (func and shift) | extracted |
+| Placed cells, taps apart | the released block at most the requirements' estimate of about 47,000; each level within 10% of its planned size | 43,613 (45,596 with 1,983 taps, planned 45,500), 40,233 after synthesis | 53,095 (55,352 with 2,257 taps, planned 55,500), 49,540 after synthesis | `scripts/check_cells.tcl`, check `placement` |
+| Outline | 1.6:1, frozen at the 54% outline of the level's scan netlist | 149.1 x 95.0 um (14,170 um2, at most 14,180), 57.8% after routing | 160.6 x 102.1 um (16,390 um2, at most 16,400), 57.6% after routing | check `placement`, `scripts/check_floorplan.tcl` |
+| Static IR drop | at most 3% per rail | 1.98% (13.8 mV) on VDD, 1.94% on VSS | 1.82% (12.8 mV) on the worse rail | check `ir`, fed at the M9 pins, the SRAMs at the kit's Liberty power |
+| Power at the workload | reported | 36.0 mW, 15.9 mW of it in the SRAMs (estimates) | 42.7 mW, 15.9 mW in the SRAMs (estimates) | check `power`, 300 codewords at the level's rate |
+| Leakage at TT | reported | 0.79 mW | 0.82 mW | check `power` |
+| Wire | reported | 233,750 um | 299,566 um | check `routing` |
+| Clock tree | built, skew and port registers near the mean | 24.8 ps skew at SS, 222.9 ps mean insertion over 4,824 registers | 36.4 ps skew at SS, 230.9 ps mean insertion over 5,406 registers | check `clocks`, `make clock_report` |
+| Slew and capacitance | within the Liberty limits | no pin over either limit at any corner | no pin over either limit at any corner | check `electrical` |
+| Routing and DRC | clean | no overflow, 0 router markers, 0 judged DRC markers | no overflow, 0 router markers, 0 judged DRC markers | check `drc` |
+| Scan | 12 chains, lockup latch between the clock trees | 12 chains; the shift through every chain of the final netlist passes | 12 chains; the shift passes | `make scan_shift` |
+| SLVT share | at most 25% of cells | 20.2% | 19.8% | `scripts/check_slvt.tcl` |
+| Floorplan | bands from west to east in data-flow order, regions under 75%, engines in regions of their own | every unit at least 91% inside its band, regions 35 to 71% placed | engine 0 north and engine 1 south, each 1.2:1, every unit inside its band | `scripts/check_floorplan.tcl` |
+| Port registers | `in_*` end in the west band, `out_*` start in the east band, `axi_*` in the register block | passes | passes | `scripts/check_port_registers.tcl` |
+| Register duplication | report with each group's worst slack before and after | one group kept, `u_input/port_valid` from 66.9 to 82.2 ps | four groups kept, engine 1's `delta` from 62.0 to 145.0 ps the largest gain | `build/LEVEL/5_duplicate.rpt`, runs 033 and 034 |
+| Flat timing across a hierarchy | applies to a block with hardened children | not applicable: one flat level | not applicable | |
+| Four-state simulation | no unknown control output after reset | passes on the RTL and the final netlist | passes on the RTL; **fails on the final netlist** (pessimism of the cell models, run 034) | `scripts/fourstate/fourstate.sh` |
 | Equivalence, RTL check, gate simulation, LVS | pass | pass | pass | sign-off checks |
-| Mutants | 85% of 30, 70% of 20 | 90%, 85% | 96.7%, 85% | check `mutants` |
-| Coverage | 90% of lines and branches | 100%, 100% | 100% of lines, 100% of branches | check `coverage` |
+| Mutants | 85% of 30, 70% of 20 | 96.7%, 85% | 96.7%, 90% | check `mutants`, each level's own draw |
+| Coverage | 90% of lines and branches | 100%, 100% | 100%, 100% | check `coverage` |
 
 SRAM timing and power rest on the kit's typical-only Liberty with a 10%
-derate, so every figure that involves an SRAM is an estimate. Release 1.1
-recovered the area by forming the test vectors' syndrome deltas in the
-updater, term by term during the previous engine step, instead of in the
-tracker beat by beat (runs 029 and 031). The hold margin of release 1.1
-cost 602 hold buffers and 44 um2 (run 031).
+derate, so every figure that involves an SRAM is an estimate. Release 1.0
+(ce6b975, run 028) had one engine on a die of 159.5 x 101.3 um with 51,304
+placed cells; release 1.1 recovered the area by forming the test vectors'
+syndrome deltas in the updater (runs 029 and 031), and run 033 compares the
+two.
 
 ## Status
 
-The RTL is frozen at 45069ac for release 1.1 (see the specification,
+The RTL is frozen at 45069ac for both levels (see the specification,
 section RTL freeze).
 
 Closed:
 
 - specification, interface, integration notes and the review table
-  (`doc/`), with the one-engine setting and the area recovery, each with
-  its review;
+  (`doc/`), with the derivative's outline, bands and planned size, and the
+  per-line comparison of the two levels;
 - the bit-exact reference model and its vectors, at both engine settings;
 - the RTL at `NUM_ENGINES` = 1 and 2 from the same source, five SRAMs behind
   wrappers with corrected simulation models, clock gates behind a wrapper;
 - the self-checking top-level testbench, whose nine runs pass unchanged at
-  both settings, with coverage at 100% and mutants above both bars at one
-  engine, and unit benches for every changed unit and the sequencer;
+  both settings, with coverage at 100% and mutants above both bars in each
+  level's draw, and unit benches for every unit; the Chien unit bench
+  checks that no published result moves between pass ends and catches the
+  two Chien control mutants that the top-level bench cannot see;
 - constraints for `func` and `shift`, and the flow from synthesis to GDS in
-  make rules, with the units fenced in their bands through global placement
-  (run 024);
-- release 1.0 (run 028) and release 1.1 (run 033): the whole sign-off of
-  the one-engine block in both modes at every corner with the release bars,
-  the project's own checks, and the hand-off views held equal to the
-  committed ones;
-- the placed size at or below the requirements' estimate (43,613 cells
-  without taps, run 033), and hold at FF handed off with +9.2 ps;
-- the review findings on release 1.0: no input port reaches the register
-  block through logic, the floorplan check takes a unit from the hierarchy
-  (run 030), and the test ECO routed clean on the release 1.1 layout
-  (run 033);
+  make rules for both levels, each with its core frozen, its own build
+  folder and a pinned thread count;
+- `barcoo_rsd`: releases 1.0, 1.1 and 1.2, signed off with the release
+  bars and every own check, its databases rebuilt byte for byte since
+  release 1.1;
+- `barcoo_rsd_x2`: the sign-off command with the release bars (`SIGNOFF
+  PASS`), its views committed and held equal, and ten of its eleven own
+  checks;
 - register duplication that undoes a copy that does not help its group
   (runs 022 and 028), and a flow that rebuilds the same databases at a
-  fixed thread count (runs 023, 028 and 033).
+  fixed thread count (runs 023, 028, 033 and 035).
 
 Open:
 
-- the ECO stage's retry in a new session after a pin without access point
-  (DRT-1231) has not been needed since run 025: the test ECO on the release
-  1.1 layout routed in one call, and the release flows ran no ECO, since
+- `barcoo_rsd_x2`: the four-state run on its synthesized and final
+  netlists fails. In `u_chien6` a load multiplexer that synthesis built
+  from AND-OR cells reduces to `t & ~t` for an unreset step value, which
+  the cell models give as unknown, and the first two codewords' winner,
+  corrections and data are unknown in that simulation. The gate simulation
+  from random starts and the equivalence check pass, and the RTL run
+  passes. A change that resets or recodes the Chien working registers
+  would alter `barcoo_rsd`'s netlist too, so it is not made while that
+  level must rebuild byte for byte;
+- the inverted `last_beat` mutant of the Chien degree copy survives every
+  bench; it is equivalent at the unit's ports (`doc/verification.rst`);
+- the ECO stage's retry after a pin without access point (DRT-1231) has
+  not been needed since run 025, and no release flow ran an ECO, since
   their extracted timing needed no repair;
-- four mutants survive in the top-level bench's draw at one engine, each
-  invisible at the ports: one in the sequencer, which its unit bench
-  catches, and three in the Chien counters' control logic
-  (`doc/verification.rst`);
-- the block has not been timed flat inside a chip, where hold inside a
+- neither level has been timed flat inside a chip, where hold inside a
   block can read a few ps worse;
 - the fences cost 22% more wire and 8 ps of setup against guided placement
-  (run 027);
+  (run 027, not measured again since);
 - the hand-off Liberty carries no OCV derate and no clock uncertainty, so
   the chip's own apply to them (`doc/integration.rst`);
 - SRAM timing and power rest on typical-only Liberty (estimates).
 
 ## Releases
 
-Release 1.1 is commit 5cff829 (run 033), and release 1.0 is commit ce6b975
-(run 028). Both have the same ports, registers map, schedule and latency,
-and give the same output for every input. The hand-off views of release 1.1
-come from the final database of run 033 by `make views`:
+| Release | Commit | Run | Content |
+|---|---|---|---|
+| 1.2 | ef369a0 | 035 | `barcoo_rsd` as in 1.1, and the derivative `barcoo_rsd_x2` |
+| 1.1 | 5cff829 | 033 | `barcoo_rsd` with the area recovered |
+| 1.0 | ce6b975 | 028 | `barcoo_rsd`, one engine |
+
+Every release has the same ports, register map and schedule at a given
+engine count, and gives the same output for every input. The hand-off views
+come from each level's final database by `make views` (with
+`DESIGN=barcoo_rsd_x2` for the derivative), and both levels name the cell
+`barcoo_rsd`:
 
 | View | Where |
 |---|---|
-| abstract `barcoo_rsd.lef` | committed in `views/`, held equal by the sign-off check `rebuilt` |
-| timing models `barcoo_rsd_SS.lib`, `barcoo_rsd_FF.lib` | committed in `views/`, each written in a session of its own corner, held equal by `rebuilt` |
-| layout `barcoo_rsd.gds`, netlist `barcoo_rsd.v`, parasitics `barcoo_rsd.spef` | built in `build/barcoo_rsd/views/`, never committed |
-| constraints `barcoo_rsd.func.sdc`, `barcoo_rsd.shift.sdc` | copied from `constraints/` into `build/barcoo_rsd/views/` |
+| abstract `barcoo_rsd.lef`, `barcoo_rsd_x2.lef` | committed in `views/`, held equal by the sign-off check `rebuilt` |
+| timing models `LEVEL_SS.lib`, `LEVEL_FF.lib` | committed in `views/`, each written in a session of its own corner, held equal by `rebuilt` |
+| layout, netlist and parasitics `barcoo_rsd.gds`, `.v`, `.spef` | built in `build/LEVEL/views/`, never committed |
+| constraints `barcoo_rsd.func.sdc`, `barcoo_rsd.shift.sdc` | copied from `constraints/` into `build/LEVEL/views/` |
 
 `doc/integration.rst` says how to use them and what they do not model, and
 `runs/026_views.rst` reads the timing models against the port budgets.
@@ -174,11 +199,16 @@ The test command, which CI runs, is:
 | `make clock_report` | clock skew and insertion delay of the final layout |
 | `make image` | the unit, placed and routed layout pictures in `doc/images/` |
 
-Build results go to `build/`, which is never committed. Each flow stage
-reruns when the content of its inputs changes, not their dates, and at a
-fixed thread count (`THREADS`, 8 by default) a rebuild writes the same
-databases byte for byte. The flow takes about 55 minutes on 8 threads from
-a clean checkout to GDS, and the sign-off command about 12 more. CI runs its
+Every flow and check rule builds `barcoo_rsd` by default and the
+derivative with `DESIGN=barcoo_rsd_x2` (for example `make signoff
+DESIGN=barcoo_rsd_x2`), each level in `build/LEVEL` with its own sign-off
+configuration `signoff/LEVEL.toml`. Build results go to `build/`, which is
+never committed. Each flow stage reruns when the content of its inputs
+changes, not their dates, and at the level's fixed thread count (8 for
+`barcoo_rsd`, 7 for `barcoo_rsd_x2`, so that both fill 15 cores side by
+side) a rebuild writes the same databases byte for byte. The flow takes
+about 55 minutes for `barcoo_rsd` and 70 for `barcoo_rsd_x2` from a clean
+checkout to GDS, and the sign-off command about 12 more. CI runs its
 steps in four lanes side by side in about 11 minutes (674 s on a clean clone of 503f1f7 with an empty `HOME`).
 
 ## Documents
