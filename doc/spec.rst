@@ -679,9 +679,9 @@ that sampled it, as :doc:`interface` states.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 45069ac for release 1.1. It was first frozen at
-7794f23 with two engines, and then at fe0c665 with one engine for release
-1.0. From a freeze on, an RTL change needs a reason from a sign-off report, a
+The RTL is frozen at commit 45069ac for releases 1.1 and 1.2, at both
+levels. It was first frozen at 7794f23 with two engines, and then at fe0c665
+with one engine for release 1.0. From a freeze on, an RTL change needs a reason from a sign-off report, a
 review finding or a failing test, and its run record gives that reason.
 
 The change to fe0c665 has its reason in the cell counts: the first synthesis
@@ -701,6 +701,12 @@ the same schedule, and the tracker synthesizes to 939 cells. The same change
 counts stray beats from the input stage's port registers, because the worst
 setup path of run 027 ran from ``in_valid`` straight into the DROPPED
 counter across the engine band (run 030).
+
+The four-state run on the derivative's netlist fails (run 034), which is a
+reason for a change: a synchronous reset on the Chien counters' working
+coefficients removed the miss in a scratch synthesis (run 035). The change
+is not made in release 1.2, because it alters the released block's netlist,
+which release 1.2 rebuilds from release 1.1.
 
 Full-rate derivative
 --------------------

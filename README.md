@@ -208,8 +208,7 @@ changes, not their dates, and at the level's fixed thread count (8 for
 `barcoo_rsd`, 7 for `barcoo_rsd_x2`, so that both fill 15 cores side by
 side) a rebuild writes the same databases byte for byte. The flow takes
 about 55 minutes for `barcoo_rsd` and 70 for `barcoo_rsd_x2` from a clean
-checkout to GDS, and the sign-off command about 12 more. CI runs its
-steps in four lanes side by side in about 11 minutes (674 s on a clean clone of 503f1f7 with an empty `HOME`).
+checkout to GDS, and the sign-off command about 12 more. CI runs its steps in four lanes side by side in about 13 minutes (766 s on a clean clone of a104cda with an empty `HOME`).
 
 ## Documents
 
