@@ -522,7 +522,12 @@ The output stage takes a codeword's status with its first beat and holds
 it, so the queue's last read is Forney's last input beat.
 
 The Chien counters load their shadow registers as each step finishes and
-copy them into the pass registers when the pass starts. The previous
+copy them into the pass registers when the pass starts. A counter may take
+any number of shadow loads between two pass starts, and only the last one
+before a pass start counts. Each counter publishes its root count, changed
+count, metric, degree and length together, in the cycle 66 cycles after its
+pass start (offset 206 or 262), and holds all five until its next
+publication. The previous
 codeword's pass starts at offset 140 - 64 = 76 with two engines and
 196 - 128 = 68 with one, both before the first shadow load at 83, so a
 shadow is never overwritten before its pass has taken it. The engines take a
