@@ -80,3 +80,16 @@ The release run on the same build::
 Nothing is open in either release run: the commit has no pending list.
 
 Every figure of both levels equals that of run 033 or run 034.
+
+Test ECO on the derivative
+--------------------------
+
+``make eco_test DESIGN=barcoo_rsd_x2`` on a copy of run 034's routed
+database, in a folder of its own, added a buffer on a long net of the
+tracker queue and resized three registers. Detailed routing ended with no
+marker in one call (17 nets touched by the ECO and 84 with the clock rule
+routed again), so the retry after a pin without access point did not fire.
+The sign-off command on the test layout, with its own configuration that
+names the routed database as the frozen start, passed (``SIGNOFF PASS
+barcoo_rsd_x2: 30 passed``, ``frozen`` 5 of 5), with setup +31.9 ps at SS
+and hold +8.8 ps at FF.

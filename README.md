@@ -126,8 +126,10 @@ Open:
 - the inverted `last_beat` mutant of the Chien degree copy survives every
   bench; it is equivalent at the unit's ports (`doc/verification.rst`);
 - the ECO stage's retry after a pin without access point (DRT-1231) has
-  not been needed since run 025, and no release flow ran an ECO, since
-  their extracted timing needed no repair;
+  not been needed since run 025: the test ECOs on both levels' release
+  layouts routed clean in one call and signed off (runs 033 and 035), and
+  no release flow ran an ECO, since their extracted timing needed no
+  repair;
 - neither level has been timed flat inside a chip, where hold inside a
   block can read a few ps worse;
 - the fences cost 22% more wire and 8 ps of setup against guided placement
