@@ -18,7 +18,15 @@ distinct reliabilities, core resets at five points, starts at the minimum
 spacing and the first delta's deadline at both settings, and DROPPED against
 clears, reads and resets, and checked the exponent arithmetic and the
 rotating register cycle by cycle in small scratch models. That review found
-no serious fault and gave the rows R4-1 to R4-3. Each row gives the failing case, its severity, the fix
+no serious fault and gave the rows R4-1 to R4-3. The reset on the Chien
+counters' working coefficients of release 1.3, with the counters'
+publication and shadow-load text that release 1.2 had added without review,
+was read the same way by one reviewer, who worked the first pass after a
+power-up reset, core resets at five points of a pass, passes at the minimum
+spacing of both settings and repeated shadow loads, partly in small scratch
+simulations, including gate-level models of the load multiplexer. That
+review gave the rows R5-1 to R5-6, one of them serious in the argument for
+the reset. Each row gives the failing case, its severity, the fix
 that went into the specification, and the test or run that covers it.
 
 .. list-table::
@@ -256,3 +264,62 @@ that went into the specification, and the test or run that covers it.
        its offset 65, and the engines' span is given to 138 (two engines)
        or 194 (one engine).
      - sustained run at the minimum spacing of each setting
+   * - R5-1
+     - The argument that every input of the working coefficients' load
+       multiplexer is known after the reset was false: the shadow bank has
+       no reset and is unknown until the counter's first shadow load, at
+       offset 83 + 8s or 83 + 16s of the first codeword. A gate-level model
+       of a multiplexer that shares load terms, the mirror image of run
+       034's, turned a reset term unknown within four cycles with
+       ``pass_start`` low, and with a run-034 bit in the same term the first
+       pass came out unknown again.
+     - serious
+     - The specification now claims only what the reset covers, every
+       structure that shares step terms, in every bit of every counter,
+       and states that load-side sharing before the first shadow load rests
+       on the four-state run of each level's netlists, with the reason for
+       leaving the shadow bank unreset (a clock-gating check about 100 ps
+       early on the port path with the least setup slack).
+     - four-state run on both levels' synthesized and final netlists, a step
+       of ``make signoff`` (run 036)
+   * - R5-2
+     - The per-beat reliability register was said to be formed from reset
+       or loaded inputs, but it selects ``beat_rel``, which is unknown from
+       power-up until the first reliability stream, with the change flag.
+     - minor
+     - The specification names it beside the running totals' restart as a
+       select whose known output depends on the netlist.
+     - four-state run on both levels' netlists (run 036)
+   * - R5-3
+     - "From the first reset cycle on, every bit of every term is known"
+       is false in the first cycle with ``rst_n`` low, before the edge that
+       samples it.
+     - editorial
+     - The text counts from the first edge that samples ``rst_n`` low, as
+       the interface's reset section does.
+     - none needed
+   * - R5-4
+     - "Only the last shadow load before a pass start counts" left open a
+       load in the pass start's own cycle, which the pass does not take.
+     - editorial
+     - The specification says the last load in a cycle before the pass
+       start counts, and a load in its own cycle counts for the next pass.
+     - Chien unit bench (loads in the previous pass start's cycle)
+   * - R5-5
+     - The publication sentence said nothing of resets. A reset that starts
+       in the cycle of the last beat or earlier ends the pass with no
+       publication, one that starts a cycle later does not, and the
+       published values hold through a reset.
+     - editorial
+     - The specification states both cases and that the results hold
+       through a reset.
+     - Chien unit bench (core resets in mid-pass, at the last beat and one
+       cycle after it)
+   * - R5-6
+     - The freeze section, the verification and integration notes and the
+       README still described release 1.2's RTL and its four-state miss.
+     - minor
+     - The freeze section names the new freeze commit and the reason for
+       the change, and the notes and README were brought up to date with
+       release 1.3's runs.
+     - the release's record (run 037)

@@ -523,11 +523,13 @@ it, so the queue's last read is Forney's last input beat.
 
 The Chien counters load their shadow registers as each step finishes and
 copy them into the pass registers when the pass starts. A counter may take
-any number of shadow loads between two pass starts, and only the last one
-before a pass start counts. Each counter publishes its root count, changed
+any number of shadow loads between two pass starts, and only the last one in
+a cycle before the pass start counts. A load in the pass start's own cycle
+counts for the next pass. Each counter publishes its root count, changed
 count, metric, degree and length together, in the cycle 66 cycles after its
 pass start (offset 206 or 262), and holds all five until its next
-publication. The previous
+publication, through a reset too. A core reset that starts in the cycle of
+the pass's last beat or earlier ends the pass without a publication. The previous
 codeword's pass starts at offset 140 - 64 = 76 with two engines and
 196 - 128 = 68 with one, both before the first shadow load at 83, so a
 shadow is never overwritten before its pass has taken it. The engines take a
@@ -555,9 +557,60 @@ pins.
 Both resets are synchronous and active low, and every flip-flop has a
 synchronous reset or none, because the kit's scan flops have no asynchronous
 reset. Control state is reset. Wide data registers are reset only where a
-four-state simulation needs it (the syndrome accumulators). A clock-gated bank
+four-state simulation needs it: the syndrome accumulators and, from release
+1.3, the Chien counters' working coefficients. A clock-gated bank
 with reset flops has the reset in its gate enable, so that the reset acts while
 the bank is idle. What each reset does at the ports is in :doc:`interface`.
+
+The working coefficients of the Chien counters (``coef`` in each of the
+nine terms of ``u_chien0`` to ``u_chien7``, 72 bits a counter, 576 in all)
+take ``rst_n`` because the four-state run on the derivative's synthesized
+and final netlists failed without it (runs 034 and 035). Unreset, they hold
+unknown values from power-up, and stepping keeps them unknown until the
+first pass start loads them. At a pass start the register takes the load
+value through a multiplexer, and synthesis may build that multiplexer from
+AND-OR cells that share terms of the step and load paths. In run 034 bit 21
+of ``u_chien6`` came out as an expression that reduces at a pass start to
+``t & ~t`` for an unknown step value ``t``: zero in logic, unknown in the
+cell models. That unknown reached the first two codewords' winner,
+corrections and corrected data, and six SRAM accesses.
+
+The reset removes the unknown step value itself, so no sharing of step
+terms can form an unknown in any bit, whichever counter, bit and cell
+structure synthesis picks at either engine count. From the first edge that
+samples ``rst_n`` low, every bit of every term is known, and after the reset
+it takes either its step, a fixed linear map over GF(2) of known bits, or
+its load at a pass start, from a shadow bank that every counter loads from an
+engine result before its first pass start (section Memory and unit
+schedules). During the reset the register takes zero whatever its step
+value, which rests on the netlist's reset gating giving a known zero beside
+an unknown data input.
+
+The shadow bank itself has no reset, so from power-up to each counter's
+first shadow load (offset 83 + 8s with two engines or 83 + 16s with one, s
+the step, of the first codeword after the reset) it is unknown while
+``pass_start`` is low. A multiplexer that shares terms of the load path, the
+mirror image of run 034's, could then form an unknown working coefficient
+before the first pass. Neither level's netlist has such a structure: the
+four-state run passes on both levels' synthesized and final netlists of this
+RTL (run 036). A reset on the shadow bank would remove that case too, but it
+needs ``rst_n`` in the shadow clock gates' enable. That is a clock-gating
+check near the top of the clock tree, about 100 ps earlier than the
+counters' registers (the clock gates' arrival of 122 ps against a mean of
+223 ps in release 1.1's layout), on the port path that had the least setup
+slack in release 1.1 (+23.6 ps, run 033). So the netlist four-state run, a step of ``make
+signoff``, stands guard over it, as it does over the cases below.
+
+The Chien unit's other unreset registers stay unreset. The pass and final
+copies of degree and length are loaded before they are read. The per-beat
+root and change registers are formed from the working coefficients and the
+reset lane-valid and flip inputs. The reliability register selects
+``beat_rel``, which is unknown from power-up until the first reliability
+stream, with the change flag, and the running totals restart at each pass's
+first beat through a select on a reset flag and are published only at its
+last beat. Whether such a select gives a known value beside an unknown
+input depends on the netlist, as for the shadow bank, and rests on the same
+four-state runs.
 
 Clock gates are the kit's ICG cells behind the wrapper ``barcoo_clock_gate``,
 with their test enable on ``scan_en``. They cover the engines' result

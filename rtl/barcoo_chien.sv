@@ -62,6 +62,8 @@ module barcoo_chien
   // Working registers
   // Term n holds Lambda_n alpha^(n(4m+1)) while beat m is evaluated. It is
   // stepped every cycle, because beats follow pass_start without a gap.
+  // Reset them, so that the load multiplexer never combines an unknown step
+  // value in a four-state simulation of the netlist.
   logic [TERMS-1:0][SYMBOL_BITS-1:0] work;
 
   for (genvar n = 0; n < TERMS; n++) begin : g_term
@@ -71,7 +73,9 @@ module barcoo_chien
     symbol_t coef;
 
     always_ff @(posedge clk) begin
-      if (pass_start)
+      if (!rst_n)
+        coef <= '0;
+      else if (pass_start)
         coef <= gf_mul(shadow_coef[n], LOAD_SCALE);
       else
         coef <= gf_mul(coef, STEP_SCALE);

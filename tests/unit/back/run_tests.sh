@@ -36,6 +36,7 @@ declare -A sources=(
 )
 
 status=0
+failed_units=()
 for unit in "${units[@]}"; do
   folder=$build/$unit
   mkdir -p "$folder"
@@ -65,12 +66,19 @@ for unit in "${units[@]}"; do
   if ! $build_command > "$folder/build.log" 2>&1; then
     echo "build of $unit failed, see $folder/build.log"
     status=1
+    failed_units+=("$unit")
     continue
   fi
-  $run_command +folder="$folder" +cases="${count[$unit]}" $plusargs | tee "$folder/run.$mode.log"
 
-  # Require a clean summary line, or its absence with a wrong value
-  if grep -qE '^[0-9]+ passed, 0 failed$' "$folder/run.$mode.log"; then
+  # Keep going when a bench stops on an assertion, and name it
+  run_status=0
+  $run_command +folder="$folder" +cases="${count[$unit]}" $plusargs | tee "$folder/run.$mode.log" || run_status=$?
+  if [ $run_status -ne 0 ]; then
+    echo "$unit stopped with exit code $run_status, see $folder/run.$mode.log"
+  fi
+
+  # Require a clean summary line and a clean exit, or either missing with a wrong value
+  if [ $run_status -eq 0 ] && grep -qE '^[0-9]+ passed, 0 failed$' "$folder/run.$mode.log"; then
     clean=1
   else
     clean=0
@@ -80,9 +88,15 @@ for unit in "${units[@]}"; do
   elif [ "$mode" = corrupt ]; then
     echo "$unit FAILED to catch the corrupted value"
     status=1
+    failed_units+=("$unit")
   elif [ $clean -eq 0 ]; then
     echo "$unit FAILED"
     status=1
+    failed_units+=("$unit")
   fi
 done
+
+if [ $status -ne 0 ]; then
+  echo "back: failed: ${failed_units[*]}"
+fi
 exit $status
