@@ -14,7 +14,7 @@ include flow/flow.mk
 CONFIG := signoff/$(DESIGN).toml
 
 .PHONY: test model cases unit fourstate fourstate_netlist check_slvt check_cells bench check_latency function early signoff \
-	clock_report scan_shift check_views views_commit
+	clock_report scan_shift check_views views_commit compare_views
 
 # Run everything that CI runs
 test:
@@ -105,3 +105,14 @@ views_commit: views
 	cp $(B)/views/$(TOP).lef views/$(DESIGN).lef
 	cp $(B)/views/$(TOP)_SS.lib views/$(DESIGN)_SS.lib
 	cp $(B)/views/$(TOP)_FF.lib views/$(DESIGN)_FF.lib
+
+# Compare the new abstract and timing models with a release's, as a chip
+# that placed that release sees them in a respin
+RELEASE_VIEWS ?= ef369a0
+compare_views: views
+	rm -rf $(B)/release_views
+	mkdir -p $(B)/release_views
+	for suffix in .lef _SS.lib _FF.lib; do \
+		git show $(RELEASE_VIEWS):views/$(DESIGN)$$suffix > $(B)/release_views/$(DESIGN)$$suffix; \
+	done
+	scripts/compare_views.py $(B)/release_views $(B)/views $(DESIGN)
