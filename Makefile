@@ -14,7 +14,7 @@ include flow/flow.mk
 CONFIG := signoff/$(DESIGN).toml
 
 .PHONY: test model cases unit fourstate fourstate_netlist check_slvt check_cells bench check_latency function early signoff \
-	clock_report scan_shift check_views views_commit compare_views
+	clock_report scan_shift check_views views_commit compare_views freeze_areas
 
 # Run everything that CI runs
 test:
@@ -116,3 +116,10 @@ compare_views: views
 		git show $(RELEASE_VIEWS):views/$(DESIGN)$$suffix > $(B)/release_views/$(DESIGN)$$suffix; \
 	done
 	scripts/compare_views.py $(B)/release_views $(B)/views $(DESIGN)
+
+# Write the unit areas that size the level's floorplan, from a scan netlist
+# of release 1.2 (a build at ef369a0), where the floorplan was frozen
+AREAS_SOURCE ?= the scan netlist of release 1.2 (run 035)
+freeze_areas: $(B)/1_scan.odb
+	DESIGN=$(DESIGN) SCAN_DB=$(B)/1_scan.odb AREAS_FILE=flow/barcoo_rsd/frozen_areas/$(DESIGN).tcl \
+		AREAS_SOURCE="$(AREAS_SOURCE)" $(OPENROAD) -no_splash -exit flow/unit_areas.tcl

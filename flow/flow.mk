@@ -85,7 +85,7 @@ $(B)/1_scan.stamp: $(B)/1_synth.v flow/scan.tcl $(SCRIPTS) FORCE
 $(B)/1_scan.odb: $(B)/1_scan.stamp
 	$(call openroad_stage,flow/scan.tcl,1_scan)
 
-$(B)/2_floorplan.stamp: $(B)/1_scan.odb flow/barcoo_rsd/floorplan.tcl $(SCRIPTS) FORCE
+$(B)/2_floorplan.stamp: $(B)/1_scan.odb flow/barcoo_rsd/floorplan.tcl flow/barcoo_rsd/frozen_areas/$(DESIGN).tcl $(SCRIPTS) FORCE
 	$(stamp)
 $(B)/2_floorplan.odb: $(B)/2_floorplan.stamp
 	$(call openroad_stage,flow/barcoo_rsd/floorplan.tcl,2_floorplan)

@@ -59,6 +59,38 @@ proc read_constraints {} {
 }
 
 # Cells of one unit, by instance-name prefix
+# Sum cell area by unit, cells outside every unit as the top level. The
+# global placer spreads a cell with many pins as if it were larger, so a
+# cell counts with the larger of its area and its signal pins' share.
+# Returns the areas by unit, and the cell and macro areas, in um2.
+proc scan_unit_areas {block} {
+  global placer_pin_area
+  set unit_area {}
+  set cell_area 0
+  set macro_area 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / 1e6}]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $area}]
+      continue
+    }
+    set cell_area [expr {$cell_area + $area}]
+    set pins 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+        incr pins
+      }
+    }
+    set unit [unit_of [$inst getName]]
+    if {![dict exists $unit_area $unit]} {
+      dict set unit_area $unit 0
+    }
+    dict set unit_area $unit [expr {[dict get $unit_area $unit] + max($area, $pins * $placer_pin_area)}]
+  }
+  list $unit_area $cell_area $macro_area
+}
+
 proc unit_insts {prefix} {
   global block
   set found {}

@@ -5,44 +5,42 @@ read_views
 read_stage 1_scan
 set block [ord::get_db_block]
 
-# Sum cell area by unit, and find the macros. Cells outside every unit count
-# as the top level. The global placer spreads a cell with many pins as if it
-# were larger, so a unit's regions are sized from the larger of each cell's
-# area and its signal pins' share.
-set unit_area {}
+# Sum cell area by unit, and find the macros
+lassign [scan_unit_areas $block] unit_area cell_area macro_area
 set macro_insts {}
-set cell_area 0
-set macro_area 0
 foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set area [expr {[$master getWidth] * [$master getHeight] / 1e6}]
-  if {[$master isBlock]} {
+  if {[[$inst getMaster] isBlock]} {
     lappend macro_insts $inst
-    set macro_area [expr {$macro_area + $area}]
-    continue
   }
-  set cell_area [expr {$cell_area + $area}]
-  set pins 0
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
-      incr pins
-    }
+}
+
+# Size bands, regions, macros and pins from the unit areas of the level's
+# frozen floorplan, so that a new netlist keeps release 1.2's floorplan and
+# pin places. The day's areas only judge each region's starting density.
+set size_area $unit_area
+set frozen_file flow/barcoo_rsd/frozen_areas/$level.tcl
+if {[file exists $frozen_file]} {
+  source $frozen_file
+  set size_area $frozen_areas
+  set day_units [lsort [dict keys $unit_area]]
+  set frozen_units [lsort [dict keys $size_area]]
+  if {$day_units ne $frozen_units} {
+    flow_fail "the netlist's units differ from the frozen floorplan's: $day_units against $frozen_units"
   }
-  set unit [unit_of [$inst getName]]
-  if {![dict exists $unit_area $unit]} {
-    dict set unit_area $unit 0
+  foreach unit $frozen_units {
+    puts [format "Unit %-18s %8.1f um2 frozen, %8.1f um2 in this netlist" $unit \
+      [dict get $size_area $unit] [dict get $unit_area $unit]]
   }
-  dict set unit_area $unit [expr {[dict get $unit_area $unit] + max($area, $pins * $placer_pin_area)}]
 }
 
 # Find each band's units by name, so that the engine count comes from the
 # netlist. Units are taken in the order of their own names, without the
 # generate block that may hold them (g_engine1.u_engine1 after u_engine0).
 proc units_matching {patterns} {
-  global unit_area
+  global size_area
   set found {}
   foreach pattern $patterns {
-    set matched [lsearch -all -inline -glob [dict keys $unit_area] $pattern]
+    set matched [lsearch -all -inline -glob [dict keys $size_area] $pattern]
     if {$matched eq ""} {
       flow_fail "no unit matches $pattern"
     }
@@ -61,7 +59,7 @@ dict for {band patterns} $bands {
 set south_units [units_matching $south_units]
 set spine_units [units_matching $spine_units]
 lappend banded {*}$south_units top
-set free_units [lsearch -all -inline -not -regexp [lsort -dictionary [dict keys $unit_area]] "^([join $banded |])$"]
+set free_units [lsearch -all -inline -not -regexp [lsort -dictionary [dict keys $size_area]] "^([join $banded |])$"]
 if {$free_units ne ""} {
   flow_fail "units in no band: $free_units"
 }
@@ -113,10 +111,10 @@ proc size_of {inst} {
 
 # Area that a group of units needs at the region utilization
 proc needed_area {units} {
-  global unit_area region_utilization
+  global size_area region_utilization
   set sum 0
   foreach unit $units {
-    set sum [expr {$sum + [dict get $unit_area $unit]}]
+    set sum [expr {$sum + [dict get $size_area $unit]}]
   }
   expr {$sum / $region_utilization}
 }
@@ -282,14 +280,14 @@ proc unit_region {unit x y width height} {
 
 # Stack a list of units in a box, heights in proportion to area, the first on top
 proc stack_regions {units x y width height} {
-  global unit_area
+  global size_area
   set total 0
   foreach unit $units {
-    set total [expr {$total + [dict get $unit_area $unit]}]
+    set total [expr {$total + [dict get $size_area $unit]}]
   }
   set top [expr {$y + $height}]
   foreach unit $units {
-    set share [expr {$height * [dict get $unit_area $unit] / $total}]
+    set share [expr {$height * [dict get $size_area $unit] / $total}]
     set top [expr {$top - $share}]
     unit_region $unit $x $top $width $share
   }
