@@ -639,6 +639,15 @@ fill the width that the SRAM bands leave. A cell's area counts here as at
 least 0.033 um2 per signal pin, because the global placer spreads a cell with
 many pins as if it were larger.
 
+From release 1.3 the bands, regions, macro places and pin places are sized
+from each level's unit areas of release 1.2's scan netlist, which are kept
+in the flow, and not from the netlist of the day. A new synthesis then keeps
+the floorplan and pins that a chip has placed: release 1.3's RTL change alone
+had moved the AXI pins 0.48 um west (run 036). The flow prints each unit's
+area of the day beside its frozen area, stops when the units differ, and
+still holds every region under the placer's target density with the day's
+areas.
+
 .. list-table::
    :header-rows: 1
 
@@ -737,9 +746,9 @@ that sampled it, as :doc:`interface` states.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 45069ac for releases 1.1 and 1.2, at both
-levels. It was first frozen at 7794f23 with two engines, and then at fe0c665
-with one engine for release 1.0. From a freeze on, an RTL change needs a reason from a sign-off report, a
+The RTL is frozen at commit 4812142 for release 1.3, at both levels. It was
+first frozen at 7794f23 with two engines, then at fe0c665 with one engine
+for release 1.0, and at 45069ac for releases 1.1 and 1.2. From a freeze on, an RTL change needs a reason from a sign-off report, a
 review finding or a failing test, and its run record gives that reason.
 
 The change to fe0c665 has its reason in the cell counts: the first synthesis
@@ -760,11 +769,17 @@ counts stray beats from the input stage's port registers, because the worst
 setup path of run 027 ran from ``in_valid`` straight into the DROPPED
 counter across the engine band (run 030).
 
-The four-state run on the derivative's netlist fails (run 034), which is a
-reason for a change: a synchronous reset on the Chien counters' working
-coefficients removed the miss in a scratch synthesis (run 035). The change
-is not made in release 1.2, because it alters the released block's netlist,
-which release 1.2 rebuilds from release 1.1.
+The change to 4812142 has its reason in a failing check. The four-state
+run on the derivative's synthesized and final netlists failed in runs 034
+and 035, with unknown results in the first two codewords, from an unreset
+working coefficient of a Chien counter (section Clocks, resets and modes).
+Release 1.2 did not take the change, because it rebuilt release 1.1's
+netlist byte for byte, and it can still be rebuilt at its own commit.
+Release 1.3 adds a synchronous reset on the working coefficients of every
+Chien counter and is a new build of both levels. With it the four-state run
+passes on both levels' synthesized netlists (19 checks of 19 each, run 036),
+and the nine bench runs, the unit benches and the four-state run on the RTL
+pass unchanged at both engine counts.
 
 Full-rate derivative
 --------------------

@@ -237,16 +237,25 @@ Four-state runs
 ``scripts/fourstate/fourstate.sh`` runs a short Icarus bench on the RTL or
 on a netlist with every register and memory starting unknown, and fails
 when a control output, or an SRAM's enable, write enable or address, is
-unknown after reset. It passes on the RTL at both engine counts and on
-``barcoo_rsd``'s synthesized and final netlists. On ``barcoo_rsd_x2``'s
-netlists it fails: ``out_winner``, ``out_corrections`` and ``out_data`` are
-unknown for the first two codewords. The cause is the cell models'
-pessimism in ``u_chien6``, where synthesis built the load multiplexer of
-one working-coefficient bit so that, at a pass start, it reduces to
-``t & ~t`` for the unreset step value ``t``. Run 034 gives the cells. The
-sign-off command's gate simulation from random and all-ones starts and its
-equivalence check pass on the same netlists, but the four-state check is
-kept unchanged and counts as a miss of the derivative.
+unknown after reset. ``make fourstate`` runs it on the RTL and ``make
+fourstate_netlist`` on the level's synthesized netlist, and ``make
+signoff`` on the RTL and the final netlist.
+
+In release 1.2 it passed on the RTL at both engine counts and on
+``barcoo_rsd``'s netlists, and failed on ``barcoo_rsd_x2``'s synthesized and
+final netlists (runs 034 and 035): ``out_winner``, ``out_corrections`` and
+``out_data`` were unknown for the first two codewords, and six SRAM accesses
+had an unknown write enable or address. Synthesis had built the load
+multiplexer of bit 21 of a working coefficient in ``u_chien6`` so that, at a
+pass start, it reduced to ``t & ~t`` for the unreset step value ``t``, which
+the cell models give as unknown. The sign-off command's gate simulation and
+equivalence check passed on the same netlists.
+
+Release 1.3 resets the working coefficients of every Chien counter (the
+specification, section Clocks, resets and modes, gives the argument and
+what it leaves to this run). The check itself is unchanged. It now passes
+on the RTL and on the synthesized and final netlists of both levels, 19
+checks of 19 each (run 036).
 
 Changing the bench
 ------------------
@@ -286,7 +295,10 @@ run the other one).
    * - ``tests/unit/back``: Chien, winner, Forney, register block, sequencer
      - root counts and metrics in the publication cycle, and that none of
        the five published results moves at any other cycle, with spare
-       shadow loads of unrelated locators while a pass runs; the winner,
+       shadow loads of unrelated locators while a pass runs and core resets
+       in mid-pass, at the last beat, one cycle after it, at the pass start
+       and between a load and its pass start (a cut pass publishes nothing,
+       and the working coefficients read zero after every reset edge); the winner,
        corrected symbols, the AXI
        register map with DROPPED against clears and reads one edge either
        side of a stray beat, and every step strobe of the sequencer at its
@@ -296,7 +308,8 @@ run the other one).
 
 ``tests/unit/front/run.sh --corrupt`` and ``tests/unit/back/run_tests.sh
 --corrupt`` flip one expected value in each bench, and every bench must then
-fail.
+fail. The back runner goes on past a bench that stops on an assertion, names
+it and fails at the end.
 
 Surviving mutants
 -----------------

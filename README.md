@@ -40,6 +40,18 @@ open, and ten of its eleven own checks: the four-state run on its netlist
 fails (see Open), so `make signoff DESIGN=barcoo_rsd_x2` ends with
 `10 passed, 1 failed`.
 
+**Release 1.3 is in progress and not released.** The RTL is frozen at
+4812142 (a synchronous reset on the Chien counters' working coefficients).
+Run 036 (`runs/036_release_1_3_build.rst`) built both levels from it at
+5f338e9 in the release 1.2 floorplans: `barcoo_rsd` signed off (`SIGNOFF
+PASS barcoo_rsd: 30 passed`, 11 of 11 own checks, setup +37.0 ps, hold
++11.3 ps), and its committed abstract and timing models in `views/` and its
+rows of `runs/signoff.csv` come from that build. `barcoo_rsd_x2` passed its
+four-state run on the final netlist and ten of eleven own checks, but the
+sign-off check `rtl` fails from the scan stitch on (see Open), so
+`barcoo_rsd_x2`'s committed views are still release 1.2's. The tables
+below are release 1.2's.
+
 ## Targets and results
 
 `barcoo_rsd` figures come from run 033 at 5cff829, whose databases run 035
@@ -113,6 +125,13 @@ Closed:
   fixed thread count (runs 023, 028, 033 and 035).
 
 Open:
+
+- release 1.3: `barcoo_rsd_x2` fails the sign-off check `rtl` on every
+  database from the scan stitch on (306 of 5,405 registers, the engines'
+  `delta`, `theta` and `result_omega`), while it passes on the placed and
+  duplication databases and `equiv` proves the final netlist equal to the
+  synthesized one (run 036). The release run of both levels has not been
+  made;
 
 - `barcoo_rsd_x2`: the four-state run on its synthesized and final
   netlists fails. In `u_chien6` a load multiplexer that synthesis built
