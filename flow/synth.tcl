@@ -16,8 +16,20 @@ foreach lib [concat $cell_libs $macro_libs] {
 read_slang --top $design --keep-hierarchy --ignore-assertions -D BARCOO_NUM_ENGINES=$num_engines {*}$rtl_files
 hierarchy -check -top $design
 
-# Optimize each module on its own so that instance names stay in cell names
-synth -top $design -run :fine
+# Optimize each module on its own so that instance names stay in cell names.
+# The coarse step is synth's own but for memory -nowiden: read_slang reads
+# the engines' unpacked arrays (delta, theta) as memories, and synth's
+# memory_share would merge eight 8-bit words into one 64-bit word, so that a
+# flop of delta[6] came out as delta[0][51]. With one word a memory register,
+# every flop keeps the name that the RTL gives it.
+synth -top $design -run :coarse
+yosys proc
+foreach step {
+  check opt_expr opt_clean check {opt -nodffe -nosdff} fsm opt wreduce
+  peepopt opt_clean alumacc share opt {memory -nomap -nowiden} opt_clean
+} {
+  yosys {*}$step
+}
 keep_hierarchy
 synth -top $design -run fine:check -noabc
 opt_clean -purge
