@@ -48,10 +48,23 @@ def read_lef(path):
     return size, pins
 
 
+def indexes_of(node):
+    """A table's or template's index_1, index_2 and so on, as lists of numbers."""
+    indexes = []
+    for number in (1, 2, 3):
+        index = node["attributes"].get(f"index_{number}")
+        if index is None:
+            break
+        indexes.append(numbers(" ".join(index[0])))
+    return indexes
+
+
 def read_arcs(path):
-    """Every table of every timing arc, keyed by pin, related pin, arc type and table."""
+    """Every table of every timing arc, keyed by pin, related pin, arc type and
+    table, as its indexes (the table's own, else its template's) and values."""
     with open(path) as handle:
         library = parse(handle.read())
+    templates = {template["name"]: indexes_of(template) for template in children(library, "lu_table_template")}
     cells = children(library, "cell")
     if len(cells) != 1:
         raise ValueError(f"{path}: {len(cells)} cells")
@@ -68,10 +81,50 @@ def read_arcs(path):
                 if rows is None:
                     continue
                 values = numbers(" ".join(" ".join(row) for row in rows))
-                arcs[(pin["name"], related, kind, table["type"])] = values
+                indexes = indexes_of(table)
+                if not indexes and table["name"] not in ("", "scalar"):
+                    if table["name"] not in templates:
+                        raise ValueError(f"{path}: pin {pin['name']} uses the unknown template {table['name']}")
+                    indexes = templates[table["name"]]
+                size = 1
+                for index in indexes:
+                    size *= len(index)
+                if size != len(values):
+                    raise ValueError(f"{path}: pin {pin['name']} {table['type']} has {len(values)} values for indexes of {size}")
+                arcs[(pin["name"], related, kind, table["type"])] = (indexes, values)
     if not arcs:
         raise ValueError(f"{path}: no timing arc")
     return arcs
+
+
+def interpolate(points, values, point):
+    """Linear in one index, extrapolated from the end segments as timing tools do."""
+    if len(points) == 1:
+        return values[0]
+    for low in range(len(points) - 1):
+        if point <= points[low + 1] or low == len(points) - 2:
+            break
+    share = (point - points[low]) / (points[low + 1] - points[low])
+    return values[low] + share * (values[low + 1] - values[low])
+
+
+def value_at(indexes, values, point):
+    """A table's value at a point of its one or two indexes."""
+    if len(indexes) == 1:
+        return interpolate(indexes[0], values, point[0])
+    if len(indexes) == 2:
+        width = len(indexes[1])
+        rows = [interpolate(indexes[1], values[row * width:(row + 1) * width], point[1])
+                for row in range(len(indexes[0]))]
+        return interpolate(indexes[0], rows, point[0])
+    raise ValueError(f"a table of {len(indexes)} indexes")
+
+
+def points_of(indexes):
+    """Every point of a table's indexes, in the order of its values."""
+    if not indexes:
+        return [()]
+    return [(first,) + rest for first in indexes[0] for rest in points_of(indexes[1:])]
 
 
 def compare_lef(old_path, new_path):
@@ -108,21 +161,44 @@ def compare_lib(old_path, new_path, threshold):
         print(f"views:   DIFFERENT arc {'/'.join(key)} only in the {side}")
 
     # Name each port once, by its arc that moved most
+    # Tables are compared at the release's index points. Where the new table
+    # has other indexes (the model writer takes an output's load index from
+    # the cell that drives it), its values are interpolated at those points
+    # that lie inside its indexes.
     moved = {}
+    interpolated = 0
+    outside = 0
     for key in sorted(set(old_arcs) & set(new_arcs)):
-        old, new = old_arcs[key], new_arcs[key]
-        if len(old) != len(new):
+        (old_indexes, old), (new_indexes, new) = old_arcs[key], new_arcs[key]
+        if len(old_indexes) != len(new_indexes):
             missing.append(key)
-            print(f"views:   DIFFERENT arc {'/'.join(key)} has {len(old)} and {len(new)} values")
+            print(f"views:   DIFFERENT arc {'/'.join(key)} has {len(old_indexes)} and {len(new_indexes)} indexes")
             continue
-        index = max(range(len(old)), key=lambda k: abs(new[k] - old[k]))
+        points = points_of(old_indexes)
+        compared = range(len(old))
+        if old_indexes != new_indexes:
+            interpolated += 1
+            # No extrapolation: only the release's points inside the new
+            # table's range are read
+            compared = [k for k, point in enumerate(points)
+                        if all(min(index) <= value <= max(index) for index, value in zip(new_indexes, point))]
+            outside += len(points) - len(compared)
+            if not compared:
+                missing.append(key)
+                print(f"views:   DIFFERENT arc {'/'.join(key)} has no point of the release's inside the new indexes")
+                continue
+            new = [value_at(new_indexes, new, point) if k in compared else None for k, point in enumerate(points)]
+        index = max(compared, key=lambda k: abs(new[k] - old[k]))
         shift = new[index] - old[index]
         if abs(shift) > threshold and abs(shift) > abs(moved.get(key[0], (0,))[0]):
-            moved[key[0]] = (shift, key, old[index], new[index])
-    print(f"views:   {len(old_arcs)} tables compared, {len(moved)} ports with an arc moved by more than {threshold:g} ps")
+            moved[key[0]] = (shift, key, old[index], new[index], points[index])
+    print(f"views:   {len(old_arcs)} tables compared, {interpolated} of them with other indexes in the new model, "
+          f"read at the release's points inside them ({outside} points outside not compared)")
+    print(f"views:   {len(moved)} ports with an arc moved by more than {threshold:g} ps")
     for port in sorted(moved, key=lambda name: -abs(moved[name][0])):
-        shift, key, old, new = moved[port]
-        print(f"views:   {port:18s} {key[2]} {key[3]} to {key[1] or '-'}: {old:.1f} -> {new:.1f} ps ({shift:+.1f})")
+        shift, key, old, new, point = moved[port]
+        at = f" at {', '.join(f'{value:g}' for value in point)}" if point else ""
+        print(f"views:   {port:18s} {key[2]} {key[3]} to {key[1] or '-'}{at}: {old:.1f} -> {new:.1f} ps ({shift:+.1f})")
     return missing
 
 
