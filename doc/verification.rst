@@ -255,7 +255,7 @@ Release 1.3 resets the working coefficients of every Chien counter (the
 specification, section Clocks, resets and modes, gives the argument and
 what it leaves to this run). The check itself is unchanged. It now passes
 on the RTL and on the synthesized and final netlists of both levels, 19
-checks of 19 each (run 036).
+checks of 19 each (runs 036 and 037).
 
 Changing the bench
 ------------------
@@ -334,11 +334,19 @@ top-level bench's outcomes. ``barcoo_rsd_x2`` has the two-engine draw.
      - 29 of 30
      - 18 of 20
      - 100%, 100%
+   * - two engines, ``barcoo_rsd_x2`` (release 1.3)
+     - 30 of 30
+     - 18 of 20
+     - 100%, 100%
    * - one engine, release 1.0
      - 27 of 30
      - 17 of 20
      - 100%, 100%
    * - one engine, release 1.1
+     - 29 of 30
+     - 17 of 20
+     - 100%, 100%
+   * - one engine, ``barcoo_rsd`` (release 1.3)
      - 29 of 30
      - 17 of 20
      - 100%, 100%
@@ -349,6 +357,14 @@ cycle, shows only when the codeword needs that candidate, so the ``spacing``
 run makes such a codeword wherever the spacing brings a write onto a read.
 A clock gate with its clock inverted is caught only by ``scan_pulse``, at
 both settings.
+
+Release 1.3's draws (run 037) come from the RTL of 4812142. At one engine
+the survivors are the sequencer's third timer bit 7 (all modules), and in
+control logic ``u_chien3``'s ``last_beat`` stuck at 1 where it sets
+``count_last``, ``u_chien7``'s ``count_last`` stuck at 1 and ``u_chien3``'s
+``last_beat`` inverted for the pass degree. At two engines they are the
+last two. Each has its row below, with its outcome in the top-level bench
+and in the unit benches.
 
 The mutants that are left change no value at the ports, whatever the
 stimulus, so no run can catch them. A check on internal signals can't take

@@ -290,6 +290,22 @@ judged markers.
      - 0
      - 0
      - 7,530, 8,731
+   * - :doc:`036_release_1_3_build`
+     - release 1.3 build: ``barcoo_rsd`` SIGNOFF PASS, ``barcoo_rsd_x2`` fails ``rtl``
+     - 37.0, 15.9
+     - 0
+     - 11.3, 9.6
+     - 0
+     - 0
+     - 7,515, not recorded
+   * - :doc:`037_release_1_3`
+     - release 1.3, both levels (SIGNOFF PASS, release bars)
+     - 1.3, 11.5
+     - 0
+     - 10.7, 9.8
+     - 0
+     - 0
+     - 7,533, 8,736
 
 Runs 003 to 008 timed a netlist in which ABC had lost inversions, as run 010
 found. Their figures describe that netlist, not the RTL, and run 011 repeats
@@ -304,5 +320,6 @@ a constraint that matches nothing.
 ``runs/signoff.csv`` is generated: ``signoff run signoff/barcoo_rsd.toml
 --record`` wrote it from the layout of run 019, and the sign-off check
 ``record`` compares each later run's main figures with it. The rows of
-``barcoo_rsd`` come from run 032, and those of ``barcoo_rsd_x2`` from run
-034 (``signoff run signoff/barcoo_rsd_x2.toml --record``).
+``barcoo_rsd`` and ``barcoo_rsd_x2`` come from the build of run 037
+(``signoff run signoff/LEVEL.toml --record``), whose databases the release
+build of that run wrote again.
