@@ -457,3 +457,8 @@ own ``--out``::
 
    PASS  record       21 of 21 items passed, 0 s
    SIGNOFF PASS barcoo_rsd: 30 passed; not applicable: frozen, antenna, levels, faults
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS barcoo_rsd_x2: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Neither release run listed an open item; the release carries no pending
+list.
