@@ -217,7 +217,7 @@ changes, not their dates, and at the level's fixed thread count (8 for
 `barcoo_rsd`, 7 for `barcoo_rsd_x2`, so that both fill 15 cores side by
 side) a rebuild writes the same databases byte for byte. Side by side from a clean
 checkout to GDS, the flow took 22 minutes for `barcoo_rsd` and 32 for
-`barcoo_rsd_x2`, and the sign-off steps 12 and 15 more (run 037). CI runs its steps in four lanes side by side in about 13 minutes (766 s on a clean clone of a104cda with an empty `HOME`).
+`barcoo_rsd_x2`, and the sign-off steps 12 and 15 more (run 037). CI runs its steps in four lanes side by side in about 6 to 13 minutes (371 s on a clean clone of e2cbd93 with an empty `HOME`, 16 steps passed).
 
 ## Documents
 
