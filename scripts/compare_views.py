@@ -5,7 +5,7 @@ import argparse
 import re
 import sys
 
-from read_liberty import children, numbers, parse
+from read_liberty import children, interpolate, numbers, parse
 
 
 def read_lef(path):
@@ -95,17 +95,6 @@ def read_arcs(path):
     if not arcs:
         raise ValueError(f"{path}: no timing arc")
     return arcs
-
-
-def interpolate(points, values, point):
-    """Linear in one index, extrapolated from the end segments as timing tools do."""
-    if len(points) == 1:
-        return values[0]
-    for low in range(len(points) - 1):
-        if point <= points[low + 1] or low == len(points) - 2:
-            break
-    share = (point - points[low]) / (points[low + 1] - points[low])
-    return values[low] + share * (values[low + 1] - values[low])
 
 
 def value_at(indexes, values, point):

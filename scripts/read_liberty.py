@@ -74,6 +74,17 @@ def numbers(text):
     return [float(value) for value in text.replace('"', "").replace(",", " ").split()]
 
 
+def interpolate(points, values, point):
+    """Linear in one index, extrapolated from the end segments as timing tools do."""
+    if len(points) == 1:
+        return values[0]
+    for low in range(len(points) - 1):
+        if point <= points[low + 1] or low == len(points) - 2:
+            break
+    share = (point - points[low]) / (points[low + 1] - points[low])
+    return values[low] + share * (values[low + 1] - values[low])
+
+
 def table_value(table, load):
     """A table's value at a load, or its largest value where it is not indexed by load."""
     values = numbers(" ".join(" ".join(row) for row in table["attributes"]["values"]))
@@ -83,11 +94,7 @@ def table_value(table, load):
     loads = numbers(" ".join(index[0]))
     if len(loads) != len(values):
         return max(values)
-    for low in range(len(loads) - 1):
-        if load <= loads[low + 1] or low == len(loads) - 2:
-            break
-    share = (load - loads[low]) / (loads[low + 1] - loads[low])
-    return values[low] + share * (values[low + 1] - values[low])
+    return interpolate(loads, values, load)
 
 
 def arc_value(timing, kinds, load=0.0, pick=max):
