@@ -23,8 +23,9 @@ set sram_cells [get_lib_cells {*/fakeram_256x64 */fakeram7_256x32 */fakeram_32x4
 set_timing_derate -early -cell_delay 0.90 $sram_cells
 set_timing_derate -late -cell_delay 1.10 $sram_cells
 
-# Hold every scan flop in shift and every clock gate open
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, so that this mode times the shift paths, the capture
+# paths and scan_en's own paths to the scan flops and the clock gates, all at
+# the test clock and within the port budget below
 
 # Drive and load the ports
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]

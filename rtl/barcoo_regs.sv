@@ -178,15 +178,14 @@ module barcoo_regs
   end
 
   // Act on the clear in one core cycle
+  // clear_seen follows the request at every core edge, in a core reset
+  // too: cleared by rst_n while the request is still high, it would let the
+  // clear act again at the first edge after a one-edge core reset.
   logic clear_seen;
   logic clear_now;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      clear_seen <= 1'b0;
-    else
-      clear_seen <= clear_request;
-  end
+  always_ff @(posedge clk)
+    clear_seen <= clear_request;
 
   assign clear_now = clear_request && !clear_seen;
 
