@@ -76,8 +76,10 @@ of that domain accepts a transfer meanwhile.
        included, works normally.
    * - ``axi_aresetn`` alone
      - The AXI ready and valid outputs are low and an access in progress is
-       abandoned. CONTROL returns to 0, which the core uses from the next
-       start on. The core domain decodes on and keeps its counters.
+       abandoned. CONTROL returns to 0 at the first edge that samples
+       ``axi_aresetn`` low, so a start at that edge keeps the old mode and
+       every later start gets 0. The core domain decodes on and keeps its
+       counters.
 
 An access in the first AXI cycle after ``axi_aresetn`` is sampled high is
 taken at once, and a start sampled at the first edge that samples ``rst_n``

@@ -59,7 +59,7 @@ reaches an output through logic alone.
    * - ``scan_in``
      - in
      - 12
-     - scan chain inputs
+     - scan chain inputs; ignored in functional mode
    * - ``scan_out``
      - out
      - 12
@@ -212,7 +212,8 @@ Responses
      - Response
    * - read or write of a mapped register
      - OKAY
-   * - write to a read-only register
+   * - write to a read-only register (a counter only while the core domain
+       is out of reset)
      - OKAY, no effect
    * - read or write of an unmapped address
      - SLVERR, read data 0, no effect
@@ -226,8 +227,8 @@ AXI4-Lite handshakes
 The slave takes one write and one read at a time. ``axi_awready`` and
 ``axi_wready`` are high while the slave holds no write address or no write
 data, and no write response is waiting. The address and data can arrive in
-either order or together. The write takes effect at the AXI edge that raises
-``axi_bvalid``, which is the first edge at which both are held.
+either order or together. The write takes effect at the edge of the later
+of its address and data handshakes, and ``axi_bvalid`` rises at that edge.
 ``axi_arready`` is high while no read response is waiting. The read data is
 taken at the edge of the address handshake, from the register values of that
 cycle, and ``axi_rvalid`` rises at the same edge.
@@ -265,10 +266,10 @@ Collisions
      - a start sampled at the first edge that samples ``rst_n`` high is
        accepted
    * - AXI access to a core-domain register meeting a core reset
-     - an address handshake at an edge that samples ``rst_n`` low is
-       answered with SLVERR and STATUS.CORE_RESET reads 1; at the first edge
-       that samples ``rst_n`` high it is answered normally with the reset
-       values
+     - a read whose address handshake, or a write that takes effect, at an
+       edge that samples ``rst_n`` low is answered with SLVERR and
+       STATUS.CORE_RESET reads 1; at the first edge that samples ``rst_n``
+       high it is answered normally with the reset values
    * - CONTROL write meeting a start
      - see Configuration and codewords
 
@@ -295,8 +296,9 @@ it high, and at that edge it works normally again.
      - ``axi_awready``, ``axi_wready``, ``axi_bvalid``, ``axi_arready`` and
        ``axi_rvalid`` are low from the first edge that samples
        ``axi_aresetn`` low, and an access in progress is abandoned. CONTROL
-       returns to 0, which the core uses from the next start on. The core
-       domain decodes on, and its counters keep their values.
+       returns to 0 at the first edge that samples ``axi_aresetn`` low, so
+       a start at that edge keeps the old mode and every later start gets 0.
+       The core domain decodes on, and its counters keep their values.
    * - both low
      - both effects
 
