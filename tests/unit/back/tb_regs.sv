@@ -394,6 +394,48 @@ module tb_regs;
     read_check(8'(8'h10 + 4 * counter));
   endtask
 
+  // Meet a CLEAR of DROPPED with a short core reset. The write takes effect
+  // at an AXI edge, rst_n is sampled low for reset_edges from the next core
+  // edge, and one stray beat is sampled stray_delay edges after the first
+  // edge that samples rst_n high.
+  task automatic clear_at_core_reset(input bit clear, input int reset_edges, input int stray_delay);
+    logic [1:0]  response;
+    logic [31:0] data;
+    int          write_edge;
+    int          take_edge;
+    string       name;
+
+    // Start quiet, one AXI cycle ahead of the write
+    core_cycles(4);
+    axi_align();
+    write_edge = core_edge + 2;
+    event_plan[write_edge + 1 + reset_edges + stray_delay][4] = 1'b1;
+
+    // Write CLEAR and pulse rst_n right behind it
+    fork
+      begin
+        if (clear)
+          write_check(8'h24, 32'h10, OKAY);
+      end
+      begin
+        core_cycles(2);
+        expect_equal("CLEAR write timing", 32'(axi_bvalid), 32'(clear));
+        rst_n = 1'b0;
+        core_cycles(reset_edges);
+        rst_n = 1'b1;
+      end
+    join
+
+    // Read DROPPED well after the stray beat
+    core_cycles(10);
+    axi_read(8'h20, 0, 0, data, response, take_edge);
+    name = $sformatf("DROPPED after %s%0d-edge core reset, stray beat at edge %0d after it",
+                     clear ? "CLEAR and a " : "a ", reset_edges, stray_delay + 1);
+    expect_equal($sformatf("%s, response", name), 32'(response), 32'(OKAY));
+    expect_equal(name, data, 32'd1);
+    expect_equal($sformatf("%s, against the reference", name), data, count_history[take_edge - 1][4]);
+  endtask
+
   initial begin
     logic [31:0] data;
     logic [1:0]  response;
@@ -710,6 +752,13 @@ module tb_regs;
     rst_n = 1'b1;
     axi_aresetn = 1'b1;
     axi_align();
+    read_all();
+
+    $display("regs: CLEAR at a one-edge core reset");
+    clear_at_core_reset(1, 1, 0);
+    clear_at_core_reset(1, 2, 0);
+    clear_at_core_reset(1, 1, 1);
+    clear_at_core_reset(0, 1, 0);
     read_all();
 
     core_cycles(4);
