@@ -14,7 +14,7 @@ include flow/flow.mk
 CONFIG := signoff/$(DESIGN).toml
 
 .PHONY: test model cases unit fourstate fourstate_netlist check_slvt check_cells bench check_latency function early signoff \
-	clock_report scan_shift check_views views_commit compare_views freeze_areas
+	clock_report scan_en_timing scan_shift check_views views_commit compare_views freeze_areas
 
 # Run everything that CI runs
 test:
@@ -89,6 +89,11 @@ signoff: $(B)/1_synth.v $(B)/6_final.odb
 clock_report: $(B)/6_final.odb
 	CLOCK_DB=$(B)/6_final.odb $(OPENROAD) -no_splash -no_init -exit scripts/clock_report.tcl
 
+# Time scan_en in shift on the final layout, from the sign-off command's
+# extraction
+scan_en_timing: $(B)/6_final.odb
+	CHECK_DB=$(B)/6_final.odb $(OPENROAD) -no_splash -no_init -exit scripts/scan_en_timing.tcl
+
 # Shift through every scan chain of the final netlist
 scan_shift: $(B)/6_final.odb
 	scripts/scan_shift/scan_shift.sh $(B)/6_final.v $(B)/scan_chains.txt
@@ -108,7 +113,7 @@ views_commit: views
 
 # Compare the new abstract and timing models with a release's, as a chip
 # that placed that release sees them in a respin
-RELEASE_VIEWS ?= ef369a0
+RELEASE_VIEWS ?= 7144431
 compare_views: views
 	rm -rf $(B)/release_views
 	mkdir -p $(B)/release_views

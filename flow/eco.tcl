@@ -46,10 +46,18 @@ if {$setup_wns >= 0 && $hold_wns >= $eco_hold_floor && $slew_violations == 0 && 
   exit
 }
 
-# Repair against the extracted wires, moving only new and resized cells
+# Route the block globally as the routing stage does. Taken up in a new
+# session without it, the incremental route of an ECO stopped on congestion.
+route_global $build_dir/6_3_eco_global_congestion.rpt
+
+# Repair against the extracted wires, moving only new and resized cells.
+# On the routed block the resizer's buffer moves fail: removal crashed it
+# (signal 11 in its slew estimate) and rebuffering stopped on a net whose
+# global route it could not rebuild (RSZ-0074). Setup repair therefore
+# only sizes, swaps threshold voltages and pins, and clones here.
 set snapshot [start_eco]
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
-repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffer_removal -skip_buffering
 repair_timing -hold -hold_margin $eco_hold_margin
 buffer_bare_inputs
 place_eco_cells $snapshot

@@ -292,6 +292,23 @@ proc net_signature {net} {
   lsort $pins
 }
 
+# Route globally with a bounded number of passes against congestion, and
+# stop on any overflow that they leave
+proc route_global {report_file} {
+  global max_routing_layer
+  set_global_routing_layer_adjustment M2-$max_routing_layer 0.25
+  tee -quiet -variable route_log \
+    "global_route -congestion_iterations 50 -congestion_report_file $report_file -allow_congestion -verbose"
+  puts $route_log
+  if {![regexp {Total\s+\d+\s+\d+\s+\S+\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $route_log -> overflow]} {
+    flow_fail "no overflow figure in the global route report"
+  }
+  if {$overflow > 0} {
+    flow_fail "global route left $overflow overflow, see $report_file"
+  }
+  puts "Global route overflow: 0"
+}
+
 # Note each net's signature and each cell's type before an ECO changes them
 proc eco_snapshot {} {
   set block [ord::get_db_block]
@@ -375,7 +392,10 @@ proc route_eco {snapshot prefix} {
     }
   }
   puts "Nets to route again: $touched touched by the ECO, $clock_rule with the clock rule, [llength $stuck] stuck before"
-  global_route -end_incremental -congestion_report_file ${prefix}_congestion.rpt
+  # The incremental route of the touched nets stopped on congestion
+  # (GRT-0116) on a block whose full global route had no overflow. Let it
+  # finish, since the detailed route that follows must end clean.
+  global_route -end_incremental -allow_congestion -congestion_report_file ${prefix}_congestion.rpt
 
   # Route. The router can stop on a pin without an access point (DRT-1231)
   # when it rips up a routed net that meets the pin on the pin's M2 shape.

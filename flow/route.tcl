@@ -39,20 +39,8 @@ foreach net [$block getNets] {
 }
 puts "Clock nets with the double rule: $ndr_nets"
 
-# Route globally with a bounded number of passes against congestion, and
-# stop on any overflow that they leave
-set_global_routing_layer_adjustment M2-$max_routing_layer 0.25
-tee -quiet -variable route_log {
-  global_route -congestion_iterations 50 -congestion_report_file $build_dir/6_2_congestion.rpt -allow_congestion -verbose
-}
-puts $route_log
-if {![regexp {Total\s+\d+\s+\d+\s+\S+\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $route_log -> overflow]} {
-  flow_fail "no overflow figure in the global route report"
-}
-if {$overflow > 0} {
-  flow_fail "global route left $overflow overflow, see $build_dir/6_2_congestion.rpt"
-}
-puts "Global route overflow: 0"
+# Route globally
+route_global $build_dir/6_2_congestion.rpt
 write_guides $build_dir/6_2_route.guide
 
 # Repair with wire parasitics from the global route, rerouting only the

@@ -32,9 +32,10 @@ signoff_run() {
 step views make views DESIGN=$level
 step signoff_run signoff_run
 
-# Own checks: the latency reads the bench runs of the sign-off command, the
-# rest read the final layout
+# Own checks: the latency reads the bench runs of the sign-off command and
+# scan_en's timing its extraction, the rest read the final layout
 step latency scripts/check_latency.tcl build/signoff/$level/bench/run.*.log
+step scan_en env CHECK_DB=$B/6_final.odb openroad -no_splash -no_init -exit scripts/scan_en_timing.tcl
 step scan_shift scripts/scan_shift/scan_shift.sh $B/6_final.v $B/scan_chains.txt
 step fourstate_rtl scripts/fourstate/fourstate.sh
 step fourstate_final scripts/fourstate/fourstate.sh $B/6_final.v
