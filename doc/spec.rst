@@ -560,7 +560,12 @@ reset. Control state is reset. Wide data registers are reset only where a
 four-state simulation needs it: the syndrome accumulators and, from release
 1.3, the Chien counters' working coefficients. A clock-gated bank
 with reset flops has the reset in its gate enable, so that the reset acts while
-the bank is idle. What each reset does at the ports is in :doc:`interface`.
+the bank is idle. A core register that follows an ``axi_clk`` register takes
+neither reset. The register block's ``clear_seen``, which lets a CLEAR act
+only in the first of the two core cycles of its request, follows the request
+at every core edge, so a core reset of one edge at the clear's own edge
+cannot make the clear act again at the next. What each reset does at the ports is in
+:doc:`interface`.
 
 The working coefficients of the Chien counters (``coef`` in each of the
 nine terms of ``u_chien0`` to ``u_chien7``, 72 bits a counter, 576 in all)
@@ -746,9 +751,10 @@ that sampled it, as :doc:`interface` states.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 4812142 for release 1.3, at both levels. It was
+The RTL is frozen at commit 769e41b for release 1.4, at both levels. It was
 first frozen at 7794f23 with two engines, then at fe0c665 with one engine
-for release 1.0, and at 45069ac for releases 1.1 and 1.2. From a freeze on, an RTL change needs a reason from a sign-off report, a
+for release 1.0, at 45069ac for releases 1.1 and 1.2, and at 4812142 for
+release 1.3. From a freeze on, an RTL change needs a reason from a sign-off report, a
 review finding or a failing test, and its run record gives that reason.
 
 The change to fe0c665 has its reason in the cell counts: the first synthesis
@@ -780,6 +786,15 @@ Chien counter and is a new build of both levels. With it the four-state run
 passes on both levels' synthesized netlists (19 checks of 19 each, run 036),
 and the nine bench runs, the unit benches and the four-state run on the RTL
 pass unchanged at both engine counts.
+
+The change to 769e41b has its reason in a failing test. A CLEAR of DROPPED
+whose own core edge sampled ``rst_n`` low for that edge alone acted again at
+the next edge, so a stray beat sampled there was not counted, against the
+rules of :doc:`interface` for clears and resets. The register block's unit
+bench drives that case and failed on 4812142. The change takes the core
+reset off ``clear_seen`` (section Clocks, resets and modes). The nine bench
+runs and the four-state run pass unchanged at both engine counts, and the
+unit benches pass with the new case.
 
 Full-rate derivative
 --------------------

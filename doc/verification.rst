@@ -301,7 +301,8 @@ run the other one).
        and the working coefficients read zero after every reset edge); the winner,
        corrected symbols, the AXI
        register map with DROPPED against clears and reads one edge either
-       side of a stray beat, and every step strobe of the sequencer at its
+       side of a stray beat and against a CLEAR met by a core reset of one
+       or two edges, and every step strobe of the sequencer at its
        Timeline offset with its tag and at no other cycle
    * - ``tests/unit/top``
      - a short smoke test of the whole block
