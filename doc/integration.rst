@@ -12,11 +12,11 @@ scan pins on the north edge, with ``clk`` at its centre. Place the block so
 that its west edge faces the symbol demapper, which the input timing assumes
 to abut it.
 
-These notes describe ``barcoo_rsd`` of release 1.3: 43,827 standard cells
-(45,810 with taps) on a die of 149.1 x 95.0 um, with the same abstract as
-releases 1.1 and 1.2. The full-rate derivative ``barcoo_rsd_x2`` has its
-own section below, and a chip that placed release 1.2 finds what it must
-redo under Moving from release 1.2. Release 1.0 had the same ports,
+These notes describe ``barcoo_rsd`` of release 1.4: 43,803 standard cells
+(45,786 with taps) on a die of 149.1 x 95.0 um, with the same abstract as
+releases 1.1 to 1.3. The full-rate derivative ``barcoo_rsd_x2`` has its
+own section below, and a chip that placed release 1.3 finds what it must
+redo under Moving from release 1.3. Release 1.0 had the same ports,
 register map, schedule and latency on a die of 159.5 x 101.3 um, so a chip
 floorplan made for 1.0 takes the later releases with room to spare, but
 its views must be replaced.
@@ -37,18 +37,18 @@ two clocks is timed as a single-cycle path of 889 ps.
 Keep the skew between the ``clk`` and ``axi_aclk`` pins of each instance
 within 20 ps, in every mode and at every corner. The block's constraints add
 these 20 ps to the setup and hold uncertainty of every path between the two
-clocks, and hold on those paths is met by 10.7 ps at FF
+clocks, and hold on those paths is met by 11.7 ps at FF
 after them. The timing models show only port arcs, so chip-level timing
 never sees these internal paths, and this limit is the only check that you
 have on them.
 
 The models give each clock pin the block's insertion delay as its minimum
-and maximum clock tree path (166.3 to 237.3 ps for ``clk`` at SS). The
+and maximum clock tree path (165.7 to 236.7 ps for ``clk`` at SS). The
 port budgets below count from the mean clock arrival at the block's
 registers, so the chip's tree must balance each clock pin against its own
 registers with that insertion delay, which a clock tree builder does when it
 reads the models. The inputs' hold arcs include the insertion delay too (up
-to 159.5 ps at SS), so a pin clocked together with the chip's
+to 157.8 ps at SS), so a pin clocked together with the chip's
 registers would miss hold on every input.
 
 In scan shift, the clock controller drives both clock pins from one 200 MHz
@@ -101,7 +101,10 @@ functional mode. Shift runs at up to 200 MHz, with 40% of the test clock for
 the chip's paths to and from the scan pins in each direction. The timing
 models are written for functional mode with ``scan_en`` low, so they carry
 no arc for ``scan_en``, ``scan_in`` or ``scan_out``. Time shift with the
-netlist, the SPEF and ``barcoo_rsd.shift.sdc``.
+netlist, the SPEF and ``barcoo_rsd.shift.sdc``, which leaves ``scan_en``
+free, so that it times ``scan_en`` to every scan flop and clock gate as
+well as the shift and capture paths. Within that budget ``scan_en`` meets
+setup by 1515.3 ps at SS and hold by 30.8 ps at FF (run 038).
 
 Port timing and drive
 ---------------------
@@ -151,10 +154,10 @@ its pin. The models carry no capacitance or transition limit on the pins, so
 keep each output's load at or below the load in the table, or buffer it at
 the pin.
 
-At SS the worst setup arc of the ``in_*`` pins is -62.3 ps
+At SS the worst setup arc of the ``in_*`` pins is -62.8 ps
 against 889 - 355 = 534 ps, because every ``in_*`` pin ends in the input
 stage's port registers, and the worst clock-to-output arc of the ``out_*``
-pins at 8 fF is 336.1 ps against 889 - 445 = 444 ps.
+pins at 8 fF is 342.6 ps against 889 - 445 = 444 ps.
 
 Power
 -----
@@ -167,19 +170,19 @@ Power
      - Source
    * - power at the workload (typical corner)
      - 35.9 mW
-     - sign-off power check, run 037
+     - sign-off power check, run 038
    * - of which the five SRAMs (estimate)
      - 15.9 mW
-     - sign-off power check, run 037
+     - sign-off power check, run 038
    * - leakage at the typical corner
-     - 0.79 mW
-     - sign-off power check, run 037
+     - 0.78 mW
+     - sign-off power check, run 038
    * - leakage at SS (0.63 V, 100 C)
-     - 1.60 mW
-     - ``barcoo_rsd_SS.lib``, run 037
+     - 1.55 mW
+     - ``barcoo_rsd_SS.lib``, run 038
    * - leakage at FF (0.77 V, 0 C)
      - 0.72 mW
-     - ``barcoo_rsd_FF.lib``, run 037
+     - ``barcoo_rsd_FF.lib``, run 038
 
 The workload is the testbench's sustained run, one codeword every 128
 cycles. The kit's SRAM Liberty is typical only, so every SRAM figure is an
@@ -188,7 +191,7 @@ estimate.
 The supplies enter on the M9 straps ``VDD`` and ``VSS``. The block's static
 drop is checked against 3% per rail with the mesh fed at its M9 pins and
 each SRAM drawing the power of the kit's Liberty, about 3.2 mW, more than
-the 1.5 mW that the requirements assume. It was 1.76% (12.4 mV) on ``VDD``
+the 1.5 mW that the requirements assume. It was 1.90% (13.3 mV) on ``VDD``
 and 1.94% (13.6 mV) on ``VSS``. The chip's drop down to the block's M9 pins
 adds to the block's own, so the chip's grid must leave room for it. If the
 chip holds the whole path from bump to cell to 3% per rail, its own grid may
@@ -279,29 +282,32 @@ rest), so a chip places one level or the other, never both. The abstract is
      - ``barcoo_rsd``
      - ``barcoo_rsd_x2``
    * - ``clk`` insertion delay at SS (model)
-     - 166.3 to 237.3 ps
-     - 170.4 to 248.1 ps
+     - 165.7 to 236.7 ps
+     - 174.1 to 250.7 ps
    * - worst ``in_*`` setup arc at SS, budget 534 ps
-     - -62.3 ps
-     - -71.0 ps
+     - -62.8 ps
+     - -63.3 ps
    * - worst ``out_*`` clock-to-output at SS and 8 fF, budget 444 ps
-     - 336.1 ps
-     - 346.9 ps
+     - 342.6 ps
+     - 347.9 ps
    * - hold at FF inside the block, both modes
-     - 10.7 ps
-     - 9.8 ps
+     - 11.7 ps
+     - 7.3 ps
+   * - ``scan_en`` in shift, setup at SS and hold at FF
+     - 1515.3 ps, 30.8 ps
+     - 1605.7 ps, 18.3 ps
    * - static drop, worse rail
      - 1.94% (13.6 mV, ``VSS``)
      - 1.82% (12.8 mV, ``VDD``)
    * - power at the workload (typical corner)
      - 35.9 mW
-     - 42.7 mW
+     - 42.8 mW
    * - of which the five SRAMs (estimate)
      - 15.9 mW
      - 15.9 mW
    * - leakage at the typical corner
-     - 0.79 mW
-     - 0.82 mW
+     - 0.78 mW
+     - 0.81 mW
 
 If your chip holds the whole path from bump to cell to 3% per rail, the
 derivative leaves its grid 1.18% (8.2 mV) down to the block's pins.
@@ -311,7 +317,7 @@ One OTU4 line
 
 A line needs eight ``barcoo_rsd`` or four ``barcoo_rsd_x2``, and either set
 decodes up to 143 Gb/s. Each level's figures come from its own sign-off run
-at release 1.3 (run 037). Power is that of each instance in the testbench's
+at release 1.4 (run 038). Power is that of each instance in the testbench's
 sustained run, 300 codewords at the level's full rate, so the set's power
 is an upper bound for a line that keeps it busy.
 
@@ -322,11 +328,11 @@ is an upper bound for a line that keeps it busy.
      - Eight ``barcoo_rsd``
      - Four ``barcoo_rsd_x2``
    * - placed standard cells, taps apart
-     - 350,616
-     - 212,788
+     - 350,424
+     - 213,440
    * - placed standard cells with taps
-     - 366,480
-     - 221,816
+     - 366,288
+     - 222,468
    * - macro area (die outlines)
      - 113,359 um2
      - 65,562 um2
@@ -334,10 +340,10 @@ is an upper bound for a line that keeps it busy.
      - 40
      - 20
    * - power at the workload, all instances busy
-     - 287.5 mW
-     - 170.9 mW
+     - 287.0 mW
+     - 171.3 mW
    * - energy a codeword
-     - 4.14 nJ
+     - 4.13 nJ
      - 2.47 nJ
    * - leakage at the typical corner
      - 6.3 mW
@@ -349,37 +355,34 @@ Chien, Forney and store logic and the five SRAMs are shared by twice the
 throughput. The released block suits a chip that needs less than a line, in
 steps of 17.9 Gb/s.
 
-Moving from release 1.2
+Moving from release 1.3
 -----------------------
 
-Release 1.3 resets the Chien counters' working coefficients, so that a
-four-state gate simulation of either netlist has no unknown output after
-reset; release 1.2's derivative showed unknown winners, corrections and
-data for its first two codewords there. The ports, register map, schedule
-and latency are those of release 1.2, and every input gives the same
-output.
+Release 1.4 lets a CLEAR act at one core edge when a core reset of one
+edge falls on that edge, so a stray beat at the next edge is counted in
+DROPPED. Release 1.3 cleared again at that next edge and lost the beat.
+Every other input gives the same output, and the ports, register map,
+schedule and latency are those of release 1.3. The shift constraints now
+leave ``scan_en`` free (see Scan).
 
-Each level's abstract is release 1.2's: the same size and the same 233 pins
-on the same layers and shapes (``make compare_views``, run 037). A chip
+Each level's abstract is release 1.3's: the same size and the same 233 pins
+on the same layers and shapes (``make compare_views``, run 038). A chip
 floorplan, its pin access and its routing around the block stand. What
-changed is the inside of the block, so a chip that placed release 1.2
+changed is the inside of the block, so a chip that placed release 1.3
 must:
 
 - replace both timing models and time the chip again at both corners. At
-  SS, 62 of ``barcoo_rsd``'s ports and 68 of ``barcoo_rsd_x2``'s have an
-  arc that moved by more than 5 ps, and run 037 lists each with both
-  figures. The AXI inputs' setup and hold arcs moved most, by up to 72 ps,
-  within budgets of 888 ps that keep over 500 ps; the stream ports' arcs
-  moved by at most 19 ps (24 ps on the derivative), and the scan and reset
-  arcs by up to 47 ps. The output transition of ``axi_wready`` and
-  ``axi_awready`` at large loads rose most (at 184 fF and SS, 152.8 to
-  436.7 ps on ``barcoo_rsd``), because a smaller cell now drives them; at
-  11.5 fF, the smallest load of release 1.2's table, it moved from 36.0 to
-  39.8 ps, and the port table's 5 fF stands;
+  SS, 57 of ``barcoo_rsd``'s ports and 149 of ``barcoo_rsd_x2``'s have an
+  arc that moved by more than 5 ps, and run 038 gives the largest move of
+  each port group. The AXI inputs' arcs moved most, by up to 71 ps, within
+  budgets of 888 ps that keep over 500 ps; the stream ports' arcs moved by
+  at most 19 ps, the scan ports' by up to 31 ps, and ``rst_n``'s hold arc
+  by 58 ps (130.7 to 72.5 ps on ``barcoo_rsd``);
 - replace the GDS, netlist and SPEF, and run the chip's DRC, LVS, flat
-  timing and gate simulation again with them;
-- take the power and static drop figures above, which moved by under 0.1 mW
-  and 0.3% of the supply.
+  timing and gate simulation again with them, and time shift again with
+  the new ``barcoo_rsd.shift.sdc``;
+- take the power and static drop figures above, which moved by under 0.2 mW
+  and 0.2% of the supply.
 
 What is not signed off
 ----------------------
@@ -387,13 +390,13 @@ What is not signed off
 The sign-off command judges the block alone. These are outside it:
 
 - flat timing with the chip. Hold inside a block can read a few ps worse
-  in flat timing than alone, so the block is handed off with 10.7 ps of hold
-  at FF (9.8 ps for the derivative), and you should time the chip flat with the netlist and SPEF
+  in flat timing than alone, so the block is handed off with 11.7 ps of hold
+  at FF (7.3 ps for the derivative), and you should time the chip flat with the netlist and SPEF
   before you rely on that margin;
 - the 20 ps between the two clock pins, which only the chip can check;
 - dynamic IR drop, and the static drop of the chip's own grid;
 - the SRAMs' timing and power, which rest on a typical-only model;
-- scan capture, which is timed as functional mode, and test coverage;
+- test coverage;
 - a four-state simulation of either netlist with another stimulus. The
   project's own run on each level's final netlist ends with every output
   and SRAM control known after reset, but the Chien counters' shadow

@@ -624,7 +624,10 @@ the CONTROL register.
 
 The block has two modes. In ``func`` both clocks run at their periods and
 ``scan_en`` is low. In ``shift`` the chip's clock controller drives both clock
-pins with one 200 MHz test clock and ``scan_en`` is high. The 12 scan chains
+pins with one 200 MHz test clock and ``scan_en`` is high. The shift mode's
+constraints leave ``scan_en`` free, so that they time it to every scan flop
+and clock gate enable, with the 3,000 ps that the 40% port budget leaves
+for setup, and the flow repairs it to the same 3,000 ps. The 12 scan chains
 are stitched by location after placement. The few ``axi_clk`` flops end one
 chain behind a lockup latch.
 

@@ -255,7 +255,8 @@ Release 1.3 resets the working coefficients of every Chien counter (the
 specification, section Clocks, resets and modes, gives the argument and
 what it leaves to this run). The check itself is unchanged. It now passes
 on the RTL and on the synthesized and final netlists of both levels, 19
-checks of 19 each (runs 036 and 037).
+checks of 19 each (runs 036 and 037), and on release 1.4's RTL and final
+netlists (run 038).
 
 Changing the bench
 ------------------
@@ -335,7 +336,7 @@ top-level bench's outcomes. ``barcoo_rsd_x2`` has the two-engine draw.
      - 29 of 30
      - 18 of 20
      - 100%, 100%
-   * - two engines, ``barcoo_rsd_x2`` (release 1.3)
+   * - two engines, ``barcoo_rsd_x2`` (releases 1.3 and 1.4)
      - 30 of 30
      - 18 of 20
      - 100%, 100%
@@ -347,7 +348,7 @@ top-level bench's outcomes. ``barcoo_rsd_x2`` has the two-engine draw.
      - 29 of 30
      - 17 of 20
      - 100%, 100%
-   * - one engine, ``barcoo_rsd`` (release 1.3)
+   * - one engine, ``barcoo_rsd`` (releases 1.3 and 1.4)
      - 29 of 30
      - 17 of 20
      - 100%, 100%
@@ -359,7 +360,8 @@ run makes such a codeword wherever the spacing brings a write onto a read.
 A clock gate with its clock inverted is caught only by ``scan_pulse``, at
 both settings.
 
-Release 1.3's draws (run 037) come from the RTL of 4812142. At one engine
+Release 1.4's draws (run 038) come from the RTL of 769e41b and leave the
+same survivors as release 1.3's, from 4812142 (run 037). At one engine
 the survivors are the sequencer's third timer bit 7 (all modules), and in
 control logic ``u_chien3``'s ``last_beat`` stuck at 1 where it sets
 ``count_last``, ``u_chien7``'s ``count_last`` stuck at 1 and ``u_chien3``'s

@@ -306,6 +306,14 @@ judged markers.
      - 0
      - 0
      - 7,533, 8,736
+   * - :doc:`038_release_1_4`
+     - release 1.4, both levels (SIGNOFF PASS, release bars), ``barcoo_rsd`` through the ECO stage
+     - 8.6, 21.1
+     - 0
+     - 11.7, 7.3
+     - 0
+     - 0
+     - 7,525, 8,746
 
 Runs 003 to 008 timed a netlist in which ABC had lost inversions, as run 010
 found. Their figures describe that netlist, not the RTL, and run 011 repeats
@@ -320,6 +328,6 @@ a constraint that matches nothing.
 ``runs/signoff.csv`` is generated: ``signoff run signoff/barcoo_rsd.toml
 --record`` wrote it from the layout of run 019, and the sign-off check
 ``record`` compares each later run's main figures with it. The rows of
-``barcoo_rsd`` and ``barcoo_rsd_x2`` come from the build of run 037
+``barcoo_rsd`` and ``barcoo_rsd_x2`` come from the build of run 038
 (``signoff run signoff/LEVEL.toml --record``), whose databases the release
 build of that run wrote again.
