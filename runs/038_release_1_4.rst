@@ -54,8 +54,10 @@ and the shift constraints, and reports the worst setup and hold path from
 ``scan_en`` at SS and FF. It fails when a path misses, when no path is
 found, or when the constraints hold ``scan_en``. On the derivative's build
 it failed with the input budget raised to 4,900 ps (-1036.6 ps at SS) and
-with ``scan_en`` held at 1. Its figures come within 2 ps of the sign-off
-command's on the same path, since it reads the kit's Liberty.
+with ``scan_en`` held at 1. It reads the kit's Liberty, and its setup
+figures come within 2 ps of the sign-off command's on the same path. The
+command's reports show no ``scan_en`` hold path, so the hold figures were
+not compared.
 
 .. list-table::
    :header-rows: 1

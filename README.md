@@ -106,8 +106,8 @@ Closed:
   the top-level bench cannot see; the register block's unit bench drives a
   CLEAR met by a core reset of one and two edges;
 - constraints for `func` and `shift`, the shift mode timing `scan_en` to
-  every scan flop and clock gate within its port budget, and the flow from synthesis to GDS in
-  make rules for both levels, each with its core, bands, regions, macros
+  every scan flop and clock gate within its port budget, and the flow from
+  synthesis to GDS in make rules for both levels, each with its core, bands, regions, macros
   and pins frozen, its own build folder and a pinned thread count;
 - both levels: release 1.4, signed off with the release bars and every own
   check, the four-state run on the final netlists and `scan_en`'s timing
@@ -123,7 +123,7 @@ Closed:
 Open:
 
 - `barcoo_rsd` left routing 14.4 ps short of setup and needed the ECO
-  stage, which closed it at +8.6 ps (release 1.2: +23.6 ps). The ECO's
+  stage, which closed it at +8.6 ps (release 1.3: +1.3 ps). The ECO's
   setup repair only sizes and clones, because the resizer's buffer moves
   failed on the routed block (a crash in buffer removal, RSZ-0074 in
   rebuffering);
@@ -141,7 +141,12 @@ Open:
   not been needed since run 025: the test ECOs on release 1.1 and 1.2
   layouts and the repair of release 1.4 routed clean in one call;
 - neither level has been timed flat inside a chip, where hold inside a
-  block can read a few ps worse;
+  block can read a few ps worse; `barcoo_rsd_x2` is handed off with 7.3 ps
+  of hold at FF, 1.3 ps above the floor of 6 ps;
+- `scripts/scan_en_timing.tcl` reads the kit's Liberty, and its setup
+  figures differ from the sign-off command's on the same path by under
+  2 ps; the command reports no `scan_en` hold path of its own, so the
+  script's hold figures have no such comparison;
 - the fences cost 22% more wire and 8 ps of setup against guided placement
   (run 027, not measured again since);
 - the hand-off Liberty carries no OCV derate and no clock uncertainty, so
