@@ -233,7 +233,7 @@ changes, not their dates, and at the level's fixed thread count (8 for
 side) a rebuild writes the same databases byte for byte. Side by side from a clean
 checkout to GDS, the flow took 28 minutes for `barcoo_rsd`, its ECO stage
 included, and 31 for `barcoo_rsd_x2`, and the sign-off steps 14 and 18 more
-(run 038). CI runs its steps in four lanes side by side in about 6 to 13 minutes (371 s on a clean clone of e2cbd93 with an empty `HOME`, 16 steps passed).
+(run 038). CI runs its steps in four lanes side by side in about 6 to 13 minutes (386 s on a clean clone of 093c08a with an empty `HOME`, 16 steps passed).
 
 ## Documents
 
