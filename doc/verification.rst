@@ -255,8 +255,7 @@ Release 1.3 resets the working coefficients of every Chien counter (the
 specification, section Clocks, resets and modes, gives the argument and
 what it leaves to this run). The check itself is unchanged. It now passes
 on the RTL and on the synthesized and final netlists of both levels, 19
-checks of 19 each (runs 036 and 037), and on release 1.4's RTL and final
-netlists (run 038).
+checks of 19 each (runs 036 to 038).
 
 Changing the bench
 ------------------

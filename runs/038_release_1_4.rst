@@ -261,7 +261,8 @@ own ``--out``::
    PASS  record       18 of 18 items passed, 0 s
    SIGNOFF PASS barcoo_rsd_x2: 30 passed; not applicable: frozen, antenna, levels, faults
 
-Nothing was open and no pending list was present. Not run in this release:
-``make eco_test`` (last run on release 1.2's layouts, run 035), flat timing
-inside a chip, and the four-state run on the synthesized netlists (the
-sign-off steps run it on the RTL and the final netlists).
+Nothing was open and no pending list was present. ``make
+fourstate_netlist`` on the development build's synthesized netlists, which
+the release build wrote again, ended ``19 passed, 0 failed`` at both levels.
+Not run in this release: ``make eco_test`` (last run on release 1.2's
+layouts, run 035) and flat timing inside a chip.
